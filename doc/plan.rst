@@ -1,0 +1,481 @@
+Wadena-BPU specification
+========================
+
+Wadena-BPU is the conditional branch direction predictor of the server core. Every cycle it takes one 32-byte
+fetch block address and predicts the direction of each of the eight 4-byte slots of the block, with a 2-bit
+confidence for each. It is a dual-count tagged-geometric predictor: a base table of 2-bit counters backed by
+``TAGGED_TABLES`` tagged tables indexed and tagged with hashes of the block address and of geometric lengths of
+path history. Each tagged entry holds a taken count and a not-taken count, and the entry whose count pair gives the
+highest confidence provides the prediction.
+
+The block is one flat hard macro in ASAP7 at 1.175 GHz (851 ps at SS, 0.63 V, 100 C) with about 78,000 placed cells
+and 26 SRAM macros. Two revisions, A and B, are built from one frozen netlist. What you see at the ports and
+registers is specified in the interface document (Wadena-BPU interface), which takes precedence for port behaviour.
+This document gives the function exactly enough to build the reference model from, then the implementation,
+floorplan and clocking.
+
+Conventions
+-----------
+
+Edge *n* is the *n*-th rising edge of ``clk``, and cycle *n* is the clock period that follows it. A value sampled
+at edge *n* is the one driven during cycle *n*-1. A transfer on a valid and ready pair is accepted at edge *n* when
+both are high at that edge. Bit 0 is the least significant bit. ``^`` is exclusive or, ``{a, b}`` concatenates
+with ``a`` in the upper bits, and every index into the history buffer is taken modulo 1,024.
+
+Parameters
+----------
+
+``TAGGED_TABLES`` (T) sets the number of tagged tables. It is 11 in this design and may be 6 to 12. The tagged
+tables are numbered 1 to T, and table 0 in a token means the base table. Table *k* uses a history of length
+*L*\ :sub:`k`, rounded from 4 x 240\ :sup:`(k-1)/(T-1)`.
+
+===  ==========================================================
+ T   History lengths *L*\ :sub:`1` to *L*\ :sub:`T`
+===  ==========================================================
+ 6   4, 12, 36, 107, 321, 960
+ 7   4, 10, 25, 62, 154, 385, 960
+ 8   4, 9, 19, 42, 92, 201, 439, 960
+ 9   4, 8, 16, 31, 62, 123, 244, 484, 960
+10   4, 7, 14, 25, 46, 84, 154, 284, 522, 960
+11   4, 7, 12, 21, 36, 62, 107, 185, 321, 555, 960
+12   4, 7, 11, 18, 29, 48, 79, 131, 215, 354, 583, 960
+===  ==========================================================
+
+The sequence number of a request is ``SEQ_BITS`` = min(16, 92 - 7T) bits wide, which is 15 bits at 11 tables.
+Its low six bits are the checkpoint ID.
+
+Pipeline
+--------
+
+A request accepted at edge *n* is registered at that edge and its response is registered at edge *n*\ +4, so
+``rsp_valid`` is high in cycle *n*\ +4.
+
+=====  ==============  ============================================================================
+Stage  Cycle           Work
+=====  ==============  ============================================================================
+P1     *n*             Hash the registered address with the folded histories into each table's index
+                       and tag and the base index. Drive the read address of every table macro.
+                       Form the history bit and the next folds, which are registered at edge *n*\ +1.
+P2     *n*\ +1         Table read (218 ps, 240 ps with the derate). Compare the six tags of each row,
+                       test each way for the empty code, select the base block.
+P3     *n*\ +2         Per table and slot, select the hitting way and its count pair, and rank it.
+                       Per table, choose the victim way.
+P4     *n*\ +3         Per slot, choose the provider across the tagged tables and the base. Form
+                       direction, confidence, the allocation candidates and the token. Register the
+                       response at edge *n*\ +4.
+=====  ==============  ============================================================================
+
+The request, update and redirect inputs are registered at their pins before any logic, except that the valid and
+ready handshakes pass one gate. Every output is driven from a register.
+
+Address and history
+-------------------
+
+Block address
+~~~~~~~~~~~~~
+
+Bits 4 to 0 of an address are ignored. The block address *a* is the 43-bit value ``addr[47:5]``, so ``a[j]`` is
+``addr[j+5]``.
+
+History bit
+~~~~~~~~~~~
+
+Every accepted request appends one history bit, the parity of ``a[7:0]``::
+
+    h = a[0] ^ a[1] ^ a[2] ^ a[3] ^ a[4] ^ a[5] ^ a[6] ^ a[7]
+
+Path history buffer
+~~~~~~~~~~~~~~~~~~~
+
+The path history is a 1,024-bit circular buffer *B* with a 10-bit head pointer *H*, the position that the next
+bit is written to. An append of bit *h* writes ``B[H] = h`` and then increments *H* modulo 1,024. The history bit
+appended *j* appends ago is ``B[H-j]``, so a history of length *L* is ``B[H-1]`` down to ``B[H-L]``.
+
+Folded histories
+~~~~~~~~~~~~~~~~
+
+Each table *k* keeps three folds of its history of length *L*\ :sub:`k`: the index fold FI\ :sub:`k` (7 bits), and
+the tag folds FA\ :sub:`k` (12 bits) and FB\ :sub:`k` (11 bits). A fold of width *W* is the exclusive or of the
+history bits ``B[H-j]``, for *j* from 1 to *L*, each placed at bit (*j*-1) mod *W*. On an append of bit *h*, with
+*H* and *B* still as before the append, each fold of width *W* of table *k* becomes::
+
+    rotl1(F) ^ h ^ (B[H-L_k] << (L_k mod W))
+
+where ``rotl1`` rotates the *W*-bit fold left by one, *h* enters at bit 0, and the bit leaving the history,
+``B[H-L_k]``, is removed at bit *L*\ :sub:`k` mod *W*. The read of ``B[H-L_k]`` is the table's tap. The append and
+fold update complete in one cycle, so the next request always hashes with all earlier requests' bits.
+
+History state
+~~~~~~~~~~~~~
+
+The history state is the head pointer and every fold, 30T + 10 bits, which is 340 bits at 11 tables. The buffer is
+not part of it. In a 512-bit checkpoint word it is laid out as follows, and all other bits are 0.
+
+====================  ====================
+Bits                  Field
+====================  ====================
+9:0                   *H*
+10+30(k-1) + 6:0      FI\ :sub:`k`
+10+30(k-1) + 18:7     FA\ :sub:`k`
+10+30(k-1) + 29:19    FB\ :sub:`k`
+====================  ====================
+
+After a core reset the buffer, the head pointer and every fold are 0. This is the reset history state.
+
+Hashes
+------
+
+With *a* the registered block address and the folds as they stand in cycle *n* (after every earlier request's
+append), P1 computes for each tagged table *k*::
+
+    index_k = a[6:0] ^ a[13:7] ^ a[20:14] ^ a[27:21] ^ a[34:28] ^ a[41:35] ^ {6'b0, a[42]} ^ FI_k
+    tag_k   = a[11:0] ^ a[23:12] ^ a[35:24] ^ {5'b0, a[42:36]} ^ FA_k ^ {FB_k, 1'b0}
+
+and the 10-bit base index::
+
+    base_index = a[9:0] ^ a[19:10] ^ a[29:20] ^ a[39:30] ^ {7'b0, a[42:40]}
+
+The base row is ``base_index[9:3]`` and the base block within the row is ``base_index[2:0]``.
+
+Tables
+------
+
+Tagged table
+~~~~~~~~~~~~
+
+Each tagged table has 128 rows of six ways. A way holds a 12-bit tag, a 3-bit slot, a 3-bit taken count *t* and
+a 3-bit not-taken count *n*, 21 bits in all. Ways 0 to 2 lie in the low ``fakeregfile_128x64`` macro and ways 3 to 5
+in the high one, and both are read at the same row in the same cycle. Way *w* occupies bits 21(*w* mod 3) + 20 to
+21(*w* mod 3) of its macro's word:
+
+=========  ======
+Way bits   Field
+=========  ======
+2:0        *n*
+5:3        *t*
+8:6        slot
+20:9       tag
+=========  ======
+
+Bit 63 of each macro is never written with its mask set and never read.
+
+A way whose counts are both 0 is empty and never hits. The clear after a core reset writes every way to 0. No
+count write or allocation ever writes counts of 0 and 0, so a cleared row cannot match a block whose tag hashes to 0.
+
+A table is written with per-bit masks, so one write updates any set of fields in one row without reading it. A read
+and a write of the same row at the same edge return the row as it was before the write.
+
+Base table
+~~~~~~~~~~
+
+The base table has 128 rows of 128 bits in two ``fakeregfile_128x64`` macros. A row holds eight blocks of eight
+2-bit counters. Blocks 0 to 3 lie in the low macro and 4 to 7 in the high one. Block *b* occupies bits 16(*b* mod 4)
++ 15 to 16(*b* mod 4) of its macro's word, and the counter of slot *s* is bits 2\ *s* + 1 to 2\ *s* of the block.
+The direction of a base counter is its bit 1. The clear writes every base counter to 1 (weakly not taken).
+
+Prediction
+----------
+
+Way selection per table
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A way of table *k* hits when it is not empty and its tag equals ``tag_k``. For each slot *s*, the table's hit for *s*
+is the lowest-numbered way that hits and whose slot field is *s*. Where two ways of one row hit for the same slot,
+the lower way wins. The rank of a count pair is |*t* - *n*|, from 0 to 7.
+
+The victim way of a table is the lowest-numbered empty way of the row, or, when no way is empty, the
+lowest-numbered way of least rank.
+
+When ``CTRL.base_only`` is 1, every tagged hit is taken as absent, for selection and for the allocation candidates.
+
+Provider per slot
+~~~~~~~~~~~~~~~~~
+
+For each slot, the provider is the tagged table with a hit for that slot whose rank is highest, and among equal
+ranks the one with the highest number (the longest history). When no tagged table hits, the provider is the base.
+
+================  ====================================  =================================
+Provider          Direction                             Confidence
+================  ====================================  =================================
+Tagged, *t* > *n*  taken                                rank 6 or 7 gives 3, rank 3 to 5
+Tagged, *t* < *n*  not taken                            gives 2, rank 1 or 2 gives 1,
+Tagged, *t* = *n*  the base counter's direction         rank 0 gives 0
+Base              the base counter's direction          1 for a counter of 0 or 3, else 0
+================  ====================================  =================================
+
+Allocation candidates
+~~~~~~~~~~~~~~~~~~~~~
+
+Each request carries four allocation candidates in its token. Candidate *j*, for *j* from 0 to 3, serves the less
+confident of slots 2\ *j* and 2\ *j*\ +1, and slot 2\ *j* on equal confidence. Call it the weak slot *s* of the pair,
+with provider table *p* (0 for the base). The candidate is the lowest-numbered tagged table *c* above *p* in which
+slot *s* has no hit, with that table's victim way and ``tag_c``. When no such table exists, the candidate's table
+field is 0 and its way and tag fields are 0.
+
+Token
+~~~~~
+
+The 288-bit token carries what the update needs, since the update never reads a table. Unused bits are 0.
+
+==============================  ============================================================================
+Bits                            Field
+==============================  ============================================================================
+15:0                            Base counters of the block, slot *s* at bits 2\ *s* + 1 to 2\ *s*
+16+13s + 12:0, s = 0 to 7       Provider of slot *s*: *n* at 2:0, *t* at 5:3, way at 8:6, table at 12:9.
+                                A base provider has all four fields 0.
+120+19j + 18:0, j = 0 to 3      Candidate *j*: tag at 11:0, way at 14:12, table at 18:15 (0 for none)
+196+7(k-1) + 6:0, k = 1 to T    ``index_k``
+196+7T + SEQ_BITS-1 : 196+7T    Sequence number of the request
+==============================  ============================================================================
+
+At 11 tables the indices fill bits 272 to 196 and the sequence number bits 287 to 273.
+
+Response
+~~~~~~~~
+
+In cycle *n*\ +4, ``rsp_taken[s]`` is the direction of slot *s*, ``rsp_conf[2s+1:2s]`` its confidence and
+``rsp_token`` the token. While ``rsp_valid`` is low these outputs keep the last response.
+
+Checkpoints and redirect
+------------------------
+
+Sequence numbers and IDs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block keeps the sequence number that the next accepted request will take (``next_seq``, 0 after a core reset).
+An accepted request takes ``next_seq``, and ``next_seq`` then increments by one modulo 2\ :sup:`SEQ_BITS`. A
+request's checkpoint ID is the low six bits of its sequence number.
+
+Checkpoint write
+~~~~~~~~~~~~~~~~
+
+The history state after a request's own append is its checkpoint, written to entry ID of the checkpoint store, two
+``fakeram7_64x256`` macros that hold 64 words of 512 bits side by side (bits 255 to 0 in the first). The state is in
+the history registers from edge *n*\ +1 and normally enters the store at edge *n*\ +2. The store has one port, and
+a restore read takes it first, so that write can be deferred. The history registers always hold the newest state,
+and the restore bypasses an entry that has not been written yet, so every checkpoint is available from edge
+*n*\ +1.
+
+The clear after a core reset writes the reset history state to all 64 entries. After a core reset the history
+registers hold the reset history state under ID 63.
+
+Redirect
+~~~~~~~~
+
+A redirect is sampled at edge *r* when ``rdr_valid`` is high, with ``rdr_id`` = *c*. It is always taken, and has
+the following effects.
+
+1. ``req_ready`` is low in cycle *r*, so no request is accepted at edge *r*\ +1.
+2. A request accepted at the same edge *r* belongs to the old path. It is predicted with the history as it stood
+   before edge *r*, takes ``next_seq``, and returns its response as usual in cycle *r*\ +4. Its history bit is not
+   appended and its checkpoint is not written.
+3. ``next_seq`` becomes {``next_seq[SEQ_BITS-1:6]`` + 1, *c* + 1 mod 64}, where ``next_seq`` is the value before
+   edge *r*. Every later sequence number is therefore above every earlier one, and the next request gets ID *c*\ +1.
+4. The history state becomes the checkpoint of the newest request that took ID *c*: the history registers
+   themselves when their state has ID *c*, or else the store's entry *c*. The buffer is not restored. A request
+   accepted at edge *r*\ +2 or later hashes with the restored state.
+
+A redirect sampled at edge *r*\ +1, during the restore, replaces the first one: the history state then becomes the
+second redirect's checkpoint, ``req_ready`` is low in cycle *r*\ +1 too, and the first request to see the restored
+state is accepted at edge *r*\ +3 or later. A redirect that names an ID not written since the last core reset
+restores the reset history state, which the clear wrote to every entry. A redirect sampled while the clear runs
+(from the core reset until ``req_ready`` first rises) is ignored.
+
+The longest history is 960 bits and 64 IDs are live, so at most 63 wrong-path bits are appended after any
+checkpoint that a redirect can name. They occupy buffer positions that no restored tap reads before they are
+written again.
+
+Update
+------
+
+An update accepted at edge *u* carries the address, the branch mask, the outcome mask, the mispredict mask and the
+token of one earlier request. It is applied in cycle *u* and its writes enter the tables at edge *u*\ +2. A request
+accepted at edge *u*\ +2 or later sees the update, and one accepted at edge *u*\ +1 or earlier does not.
+
+Count writes
+~~~~~~~~~~~~
+
+For each slot *s* with ``upd_branch[s]`` high whose token provider is a tagged table *p* with way *w*, the update
+writes new counts to table *p*, row ``index_p`` of the token, way *w*. Taken increments *t*, or decrements *n* when
+*t* is already 7. Not taken increments *n*, or decrements *t* when *n* is already 7. A decrement stops at 0. Both
+counts start from the token's values, so when two updates of one entry meet, the later one wins.
+
+A count write is dropped when the same update allocates that way, or when the recent-allocation check finds that
+the way was allocated to another block after the token's request was predicted. Where two slots of one token name
+the same table and way, the lower slot's write is made.
+
+Base writes
+~~~~~~~~~~~
+
+For each slot with ``upd_branch[s]`` high, the base counter of the token is incremented (taken) or decremented (not
+taken), saturating at 3 and 0, and written to the base row and block of ``upd_addr``'s base index. Counters of
+other slots are not written.
+
+Allocation
+~~~~~~~~~~
+
+The mispredicted slots are ``upd_branch & upd_mispredict``. A candidate is usable for slot *s* when its table is
+above the token's provider table of *s*. The update is eligible to allocate when ``CTRL.alloc_enable`` is 1 and some
+mispredicted slot has a usable candidate. It then allocates for the lowest such slot *s*, in its usable candidate of
+the lowest table, and of the lowest candidate number among equal tables. The new way holds the candidate's tag,
+slot *s*, and counts *t* = 1, *n* = 0 when slot *s* was taken, or *t* = 0, *n* = 1 when it was not.
+
+Misprediction throttle
+~~~~~~~~~~~~~~~~~~~~~~
+
+A 5-bit pressure counter, 0 after a core reset, rises by 4 (saturating at 31) on each update with a mispredicted
+slot and falls by 1 (stopping at 0) on each other update. An update sees the pressure left by the updates before
+it. The block is throttled while the pressure is at least ``CTRL.throttle_level``. An eligible update allocates
+when the block is not throttled, and then clears a 2-bit skip counter. While the block is throttled, an eligible
+update allocates only when the skip counter is 0, and the skip counter increments modulo 4 on each eligible update.
+So one eligible update in four allocates under throttle.
+
+Recent-allocation check
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The update unit records its last 16 allocations, each with its table, row and way and with *Y*, the sequence
+number of the first request accepted after the allocation became visible (``next_seq`` after edge *u*\ +1). A count
+write is dropped when a recorded allocation names the same table, row and way and the token's sequence number is
+below *Y*, compared modulo 2\ :sup:`SEQ_BITS` as a difference below 2\ :sup:`SEQ_BITS-1`. The allocation of the
+update accepted at edge *u* is checked by every update accepted from edge *u*\ +1 on. The records are cleared by a
+core reset.
+
+The check is exact while fewer than 16 allocations fall between a request and its update, and while the request's
+sequence number is within 2\ :sup:`SEQ_BITS-1` (16,384 at 11 tables) of ``next_seq`` when its update is accepted.
+A redirect advances the sequence number by at most 64.
+
+Register port
+-------------
+
+The register port runs on ``reg_clk``, asynchronous to ``clk``. A transfer crosses to the core and back under a
+four-phase handshake on two level flags that are both 0 when idle.
+
+1. At a ``reg_clk`` edge with ``reg_req`` high, the port idle and the core's acknowledge seen low, the port loads
+   the command (``reg_write``, ``reg_addr``, ``reg_wdata``) into a holding register and raises its request flag.
+2. The core sees the request flag through a two-flop synchronizer. At the first core edge with the request seen high,
+   its acknowledge flag low and the core out of reset, it executes the command and raises its acknowledge flag. A
+   read loads the read-data holding register with the register's value, and a write loads it with 0.
+3. The port sees the acknowledge through a two-flop synchronizer. At the first edge with it high, the port pulses
+   ``reg_ack`` for one cycle with ``reg_rdata`` from the read-data holding register, and lowers its request flag.
+4. The core lowers its acknowledge flag once it sees the request flag low. The port takes a new request only once it
+   sees the acknowledge low.
+
+Both holding registers have no reset and are loaded only under the handshake, so a reset of one domain never
+changes a word that the other is sampling. The synchronizer stages have no reset either.
+
+Registers
+~~~~~~~~~
+
+Addresses are byte addresses. An address not listed reads 0 and ignores writes.
+
+=======  ===============  ======  ======================================================================
+Address  Name             Access  Contents
+=======  ===============  ======  ======================================================================
+0x00     CTRL             RW      bit 0 ``alloc_enable`` (reset 1), bit 1 ``base_only`` (reset 0),
+                                  bits 12:8 ``throttle_level`` (reset 16), other bits read 0
+0x04     STATUS           RO      bit 0 ``clear_busy``, bits 11:8 the value of ``TAGGED_TABLES``
+0x08     REQUESTS         RW      Accepted requests
+0x0C     UPDATES          RW      Accepted updates
+0x10     MISPREDICTS      RW      Accepted updates with a mispredicted slot
+0x14     ALLOCATIONS      RW      Allocations made
+0x18     DROPS            RW      Updates with at least one count write dropped by the recent-allocation check
+0x1C     REDIRECTS        RW      Redirects taken (not those ignored during the clear)
+=======  ===============  ======  ======================================================================
+
+The statistics counters are 32 bits, reset to 0 by a core reset, and wrap. A write sets a counter to the written
+value, and wins over an increment at the same edge. A request, update or redirect counts at the edge at which it is
+accepted, and an allocation or drop one edge later. A write to CTRL takes effect at the edge at which the core
+executes it.
+
+Resets and clear
+----------------
+
+Both resets are asynchronous inputs, active low. Each is synchronized in its own domain by two flip-flops, and all
+other flip-flops reset synchronously. Every clock gate is enabled while its domain's synchronized reset is asserted,
+so that no register behind a gate misses its reset.
+
+========================  ================================  ==============================================
+Reset                     Minimum length                    Clears
+========================  ================================  ==============================================
+``rst_n`` (core)          4 ``clk`` cycles                  All core state, the history, the update unit,
+                                                            CTRL and the statistics. Starts the clear.
+``reg_rst_n`` (port)      4 ``reg_clk`` cycles (40 ns)      The port's request flag and ``reg_ack``
+========================  ================================  ==============================================
+
+The core minimum covers the two synchronizer stages, the clock gates' latches and one edge with the reset applied.
+The port minimum also lets the port's acknowledge synchronizer settle to the core's lowered flag before the port
+takes a new request.
+
+Let edge *j* be the first edge at which the core synchronizer's first stage samples ``rst_n`` low. ``req_ready``
+and ``upd_ready`` are low from cycle *j*\ +1, the first edge with the reset applied is *j*\ +2, and from cycle
+*j*\ +2 nothing is in flight and ``rsp_valid`` is low. The ready registers take their next value from the
+synchronizer's first stage, so that they fall in the same cycle as the synchronized reset rises.
+
+Let edge *k* be the first edge at which the core synchronizer's first stage samples ``rst_n`` high. The last edge with the
+reset applied is *k*\ +1. The clear then writes row *i* of every table at edge *k*\ +2+\ *i*, for *i* from 0 to 127,
+and the reset history state to checkpoint entry *i* for *i* from 0 to 63. ``req_ready`` and ``upd_ready`` are high
+from cycle *k*\ +129, so the first request and update can be accepted at edge *k*\ +130. ``STATUS.clear_busy`` is 1
+until then.
+
+What a reset of one domain alone does to a transfer in flight is stated in the interface document.
+
+Clocks and modes
+----------------
+
+==========  ===========  ===========  ===============
+Mode        ``clk``      ``reg_clk``  ``scan_en``
+==========  ===========  ===========  ===============
+func        851 ps       10 ns        0
+shift       10 ns        10 ns        1
+==========  ===========  ===========  ===============
+
+``reg_clk`` is asynchronous to ``clk``. Crossings are the register port's two flags and two holding registers and
+the two reset inputs, and each is bounded by ``set_max_delay -ignore_clock_latency`` of 851 ps with hold cut.
+
+Clock gates are ASAP7 integrated clock gates behind a wrapper, with the test enable on ``scan_en``. Every flip-flop
+is a scan flip-flop after synthesis. The ``clk`` flip-flops form 15 chains and the ``reg_clk`` flip-flops one, on
+``scan_in[15:0]`` and ``scan_out[15:0]``, stitched by location after global placement. ASAP7's scan flip-flop has
+only an inverted output, so chains invert.
+
+Implementation
+--------------
+
+RTL structure
+~~~~~~~~~~~~~
+
+==========================  ==================================================================================
+Module                      Contents
+==========================  ==================================================================================
+``wadena_bpu``              Top: ports, input and output registers of the request path, unit instances
+``bpu_pkg``                 Parameters, history lengths, token field positions
+``bpu_history``             Buffer, head pointer, folds, taps, sequence numbers, checkpoint port and restore
+``bpu_hash``                Index, tag and base index
+``bpu_table``               One tagged table: two macro wrappers, way match, per-slot way selection, victim
+``bpu_base_table``          Base table macros and block selection
+``bpu_select``              Provider selection, candidates, token and response registers
+``bpu_update``              Update input registers, count writes, allocation, throttle, recent-allocation
+                            check, table write registers and the clear's writes
+``bpu_regport``             Register port on ``reg_clk``
+``bpu_regs``                Core side of the register port, CTRL, STATUS and statistics
+``bpu_reset``               Core reset synchronizer, clear sequencer, ready registers
+``bpu_regfile_128x64``      Wrapper of ``fakeregfile_128x64``
+``bpu_ckpt_ram``            Wrapper of the two ``fakeram7_64x256``
+``bpu_clock_gate``          Wrapper of the ASAP7 clock gate
+``bpu_sync``                Two-flop synchronizer
+==========================  ==================================================================================
+
+Memories
+~~~~~~~~
+
+=========================  =====  ===========================================================================
+Macro                      Count  Use
+=========================  =====  ===========================================================================
+``fakeregfile_128x64``     2T+2   Tagged tables (two per table) and the base table (two), 1R1W, both ports on
+                                  ``clk``
+``fakeram7_64x256``        2      Checkpoint store, single port
+=========================  =====  ===========================================================================
+
+The kit ships no usable model of either macro, so the project has its own behavioural models. They read at the
+rising edge, return the old row when a write hits the same row at the same edge, write only the bits whose mask is
+set, and keep the read data until the next read. The macros have only typical timing views, so every figure that
+rests on them is an estimate, and their timing carries a 10% derate.
