@@ -159,11 +159,13 @@ command, before ``reg_ack``                  before the reset or, if the port ha
 Port reset before the core sees the request  The command is dropped and never executed. No ``reg_ack``.
 Port reset after the core saw the request    The command is executed exactly once. No ``reg_ack``. The port takes
                                              its next request only after the core has lowered its acknowledge.
-Both resets together                         Everything returns to idle. No command is executed.
+Both resets together                         Both sides return to idle and no ``reg_ack`` is returned. A command
+                                             that the port had taken is executed at most once, when the core
+                                             leaves its reset before the port has lowered its request flag.
 ===========================================  =======================================================================
 
-A core reset alone drops every request and update still in flight when the reset is applied, two edges after
+A core reset alone drops every request and update still in flight when the reset is applied, three edges after
 ``rst_n`` is first sampled low (the specification gives the edges). Responses due from then on are not returned,
-and an update accepted in the two edges before may or may not have been written. Requests, updates and redirects are not
-accepted until ``req_ready`` and ``upd_ready`` rise again. A port reset alone never affects the core's prediction,
+and an update accepted in the three edges before may or may not have been written. Requests, updates and
+redirects are not accepted until ``req_ready`` and ``upd_ready`` rise again. A port reset alone never affects the core's prediction,
 update or redirect traffic.

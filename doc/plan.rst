@@ -187,6 +187,7 @@ The victim way of a table is the lowest-numbered empty way of the row, or, when 
 lowest-numbered way of least rank.
 
 When ``CTRL.base_only`` is 1, every tagged hit is taken as absent, for selection and for the allocation candidates.
+A request accepted at edge *n* uses the value that ``base_only`` has in cycle *n*\ +1.
 
 Provider per slot
 ~~~~~~~~~~~~~~~~~
@@ -266,23 +267,26 @@ A redirect is sampled at edge *r* when ``rdr_valid`` is high, with ``rdr_id`` = 
 the following effects.
 
 1. ``req_ready`` is low in cycle *r*, so no request is accepted at edge *r*\ +1.
-2. A request accepted at the same edge *r* belongs to the old path. It is predicted with the history as it stood
-   before edge *r*, takes ``next_seq``, and returns its response as usual in cycle *r*\ +4. Its history bit is not
-   appended and its checkpoint is not written.
-3. ``next_seq`` becomes {``next_seq[SEQ_BITS-1:6]`` + 1, *c* + 1 mod 64}, where ``next_seq`` is the value before
-   edge *r*. Every later sequence number is therefore above every earlier one, and the next request gets ID *c*\ +1.
-4. The history state becomes the checkpoint of the newest request that took ID *c*: the history registers
-   themselves when their state has ID *c*, or else the store's entry *c*. The buffer is not restored. A request
+2. A request accepted at the same edge *r* belongs to the old path. It is predicted as if there were no redirect,
+   with every earlier request's history bit, takes ``next_seq``, and returns its response as usual in cycle
+   *r*\ +4. Its own history bit is not appended and its checkpoint is not written.
+3. From edge *r*\ +1, ``next_seq`` is {``next_seq[SEQ_BITS-1:6]`` + 1, *c* + 1 mod 64}, where ``next_seq`` is the
+   value before edge *r*. Every later sequence number is therefore above every earlier one, and the next request
+   gets ID *c*\ +1.
+4. The history state becomes the checkpoint last written for ID *c*: the history registers themselves when their
+   state has ID *c*, or else the store's entry *c*. A request at a redirect's own edge writes no checkpoint, so a
+   later redirect that names its ID restores the older entry. The buffer is not restored. A request
    accepted at edge *r*\ +2 or later hashes with the restored state.
 
 A redirect sampled at edge *r*\ +1, during the restore, replaces the first one: the history state then becomes the
 second redirect's checkpoint, ``req_ready`` is low in cycle *r*\ +1 too, and the first request to see the restored
 state is accepted at edge *r*\ +3 or later. A redirect that names an ID not written since the last core reset
-restores the reset history state, which the clear wrote to every entry. A redirect sampled while the clear runs
-(from the core reset until ``req_ready`` first rises) is ignored.
+restores the reset history state, which the clear wrote to every entry. A redirect sampled while the clear runs,
+at any edge up to and including the one at which ``req_ready`` first rises after a core reset, is ignored and does
+not lower ``req_ready``.
 
 The longest history is 960 bits and 64 IDs are live, so at most 63 wrong-path bits are appended after any
-checkpoint that a redirect can name. They occupy buffer positions that no restored tap reads before they are
+checkpoint on the current path that a redirect can name. They occupy buffer positions that no restored tap reads before they are
 written again.
 
 Update
@@ -350,8 +354,9 @@ Register port
 The register port runs on ``reg_clk``, asynchronous to ``clk``. A transfer crosses to the core and back under a
 four-phase handshake on two level flags that are both 0 when idle.
 
-1. At a ``reg_clk`` edge with ``reg_req`` high, the port idle and the core's acknowledge seen low, the port loads
-   the command (``reg_write``, ``reg_addr``, ``reg_wdata``) into a holding register and raises its request flag.
+1. At a ``reg_clk`` edge with ``reg_req`` high, the request flag and ``reg_ack`` low, and the core's acknowledge
+   seen low, the port loads the command (``reg_write``, ``reg_addr``, ``reg_wdata``) into a holding register and
+   raises its request flag.
 2. The core sees the request flag through a two-flop synchronizer. At the first core edge with the request seen high,
    its acknowledge flag low and the core out of reset, it executes the command and raises its acknowledge flag. A
    read loads the read-data holding register with the register's value, and a write loads it with 0.
@@ -378,21 +383,22 @@ Address  Name             Access  Contents
 0x0C     UPDATES          RW      Accepted updates
 0x10     MISPREDICTS      RW      Accepted updates with a mispredicted slot
 0x14     ALLOCATIONS      RW      Allocations made
-0x18     DROPS            RW      Updates with at least one count write dropped by the recent-allocation check
+0x18     DROPS            RW      Updates in which the recent-allocation check matched at least one count write
 0x1C     REDIRECTS        RW      Redirects taken (not those ignored during the clear)
 =======  ===============  ======  ======================================================================
 
 The statistics counters are 32 bits, reset to 0 by a core reset, and wrap. A write sets a counter to the written
-value, and wins over an increment at the same edge. A request, update or redirect counts at the edge at which it is
-accepted, and an allocation or drop one edge later. A write to CTRL takes effect at the edge at which the core
+value, and wins over an increment at the same edge. Every event counts at the edge after the one at which its
+request, update or redirect is accepted. A write to CTRL takes effect at the edge at which the core
 executes it.
 
 Resets and clear
 ----------------
 
-Both resets are asynchronous inputs, active low. Each is synchronized in its own domain by two flip-flops, and all
-other flip-flops reset synchronously. Every clock gate is enabled while its domain's synchronized reset is asserted,
-so that no register behind a gate misses its reset.
+Both resets are asynchronous inputs, active low. Each is synchronized in its own domain by two flip-flops. The
+core's synchronized reset is registered once more before it reaches the logic, and all other flip-flops reset
+synchronously. Every clock gate is enabled while its domain's synchronized reset is asserted, so that no register
+behind a gate misses its reset.
 
 ========================  ================================  ==============================================
 Reset                     Minimum length                    Clears
@@ -402,20 +408,20 @@ Reset                     Minimum length                    Clears
 ``reg_rst_n`` (port)      4 ``reg_clk`` cycles (40 ns)      The port's request flag and ``reg_ack``
 ========================  ================================  ==============================================
 
-The core minimum covers the two synchronizer stages, the clock gates' latches and one edge with the reset applied.
-The port minimum also lets the port's acknowledge synchronizer settle to the core's lowered flag before the port
-takes a new request.
+The core minimum covers the synchronizer, the reset register, the clock gates' latches and one edge with the reset
+applied. The port minimum also lets the port's acknowledge synchronizer settle to the core's lowered flag before
+the port takes a new request.
 
 Let edge *j* be the first edge at which the core synchronizer's first stage samples ``rst_n`` low. ``req_ready``
-and ``upd_ready`` are low from cycle *j*\ +1, the first edge with the reset applied is *j*\ +2, and from cycle
-*j*\ +2 nothing is in flight and ``rsp_valid`` is low. The ready registers take their next value from the
-synchronizer's first stage, so that they fall in the same cycle as the synchronized reset rises.
+and ``upd_ready`` are low from cycle *j*\ +2, the first edge with the reset applied is *j*\ +3, and from cycle
+*j*\ +3 nothing is in flight and ``rsp_valid`` is low. The ready registers take their next value from the
+synchronizer's output, so that they fall in the same cycle as the registered reset rises.
 
-Let edge *k* be the first edge at which the core synchronizer's first stage samples ``rst_n`` high. The last edge with the
-reset applied is *k*\ +1. The clear then writes row *i* of every table at edge *k*\ +2+\ *i*, for *i* from 0 to 127,
-and the reset history state to checkpoint entry *i* for *i* from 0 to 63. ``req_ready`` and ``upd_ready`` are high
-from cycle *k*\ +129, so the first request and update can be accepted at edge *k*\ +130. ``STATUS.clear_busy`` is 1
-until then.
+Let edge *k* be the first edge at which the core synchronizer's first stage samples ``rst_n`` high. The last edge
+with the reset applied is *k*\ +2. The clear then writes row *i* of every table at edge *k*\ +3+\ *i*, for *i*
+from 0 to 127, and the reset history state to checkpoint entry *i* at the same edges for *i* from 0 to 63.
+``req_ready`` and ``upd_ready`` are high from cycle *k*\ +130, so the first request and update can be accepted at
+edge *k*\ +131. ``STATUS.clear_busy`` is 1 until then.
 
 What a reset of one domain alone does to a transfer in flight is stated in the interface document.
 

@@ -1,0 +1,144 @@
+Wadena-BPU design review
+========================
+
+The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and
+worked concrete cases through it. A second review of the plan followed with four more cases. Each fault below was
+shown with a failing case, and the plan was corrected for each. No requirement was eased. The last column names the
+test or run that covers the fault, and its state in this revision of the project.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 28 26
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 1
+     - high
+     - A macro clocked later than its launching registers makes hold worse. At 50 ps of lateness each of about
+       2,500 macro input nets needs about five hold buffers, and a 25 fF macro clock pin on a shared leaf gives
+       about 105 ps of clock slew against the 60 ps limit.
+     - The macros are clocked about 15 ps early at FF (25 ps at SS), and each macro has its own clock buffer.
+     - Post-tree hold at every macro input at FF without hold buffers, the hold buffer count in the tile channels,
+       and the sign-off clock slew at the macro pins. Not run yet: the clock tree is not built.
+   * - 2
+     - high
+     - Revision B's die starting at x = 16.94 um shifts the M3, M5 and M7 tracks by 16, 4 and 20 nm, so about 700
+       kept pins move or leave B's tracks.
+     - The west strip is a whole multiple of 8.64 um, which is a multiple of the site and of every vertical pitch,
+       and the outline is chosen so that the strip is exactly 8% of the base area.
+     - The floorplan check compares every kept pin between the revisions and tests it against B's tracks. Routing
+       of B without router violations on its pins is not run yet.
+   * - 3
+     - high
+     - A register behind a closed clock gate sees no edge during a synchronous reset and keeps its power-up value,
+       so the folds or a control register stay corrupted after reset.
+     - Every clock gate is enabled while its domain's synchronized reset is asserted. The reset's minimum length
+       covers the synchronizer, the gate's latch and one edge.
+     - The testbench's reset runs from a random start state, and the four-state check that no control output is
+       unknown after reset. Gate-level runs from three random starts and from all ones are not run yet.
+   * - 4
+     - high
+     - North and south pins legal in revision A fall inside revision B's westmost tenth, so about 27 update pins
+       break the rule in B or move and fail the pin comparison.
+     - The keep-out is measured on revision B and applied to both revisions.
+     - The floorplan check applies B's bounds to the pins of both revisions.
+   * - 5
+     - medium
+     - Sizing revision A at 60% gives revision B 65.2%, above its 65%.
+     - The outline is sized from revision B at no more than 65%, which puts A at about 59.8%.
+     - The utilization figure on the notched outline for both placed revisions, in the floorplan check.
+   * - 6
+     - medium
+     - With a single allocation candidate above every provider in the block, a block whose slot 0 is held by the
+       longest table can never allocate for a hard branch in another slot.
+     - Up to four candidates, each above the provider of the weaker slot of a pair and in a table where that slot
+       has no hit. The update uses the lowest candidate above the mispredicted slot's own provider.
+     - Testbench case with one strong long-history slot and one hard slot in a block, against the reference model.
+   * - 7
+     - medium
+     - A slot can hit two ways of one table, after an allocation into a table where the slot already hits or when a
+       cleared all-zero row matches a block whose tag is zero. A one-hot select then gives counts that no way holds.
+     - Counts of 0 and 0 mean empty and never hit. Candidates exclude tables where the slot hits. Where two ways hit
+       anyway, the lower way wins, in the RTL and the model.
+     - Testbench cases with a zero tag after the clear and with a forced duplicate, against the reference model.
+   * - 8
+     - medium
+     - With a level acknowledge, a read that follows a write at once sees the write's still-high ``reg_ack``.
+     - ``reg_ack`` is a one-cycle pulse with ``reg_rdata`` valid in that cycle, and the crossing behind the pins uses a
+       four-phase handshake on level flags.
+     - Back-to-back register reads and writes in the testbench at the shortest spacing the interface allows.
+   * - 9
+     - medium
+     - An allocation gives a way to another block after an older prediction read it as its provider. The older
+       token's count write then lands on the new entry.
+     - The update unit records its last 16 allocations with the sequence number of the first request that can see
+       each, and drops an older token's count write to that way. The interface states the distance covered.
+     - Testbench case that reproduces the race, against the reference model.
+   * - 10
+     - medium
+     - A core reset alone during a register read clears the read-data holding register while ``reg_clk`` samples it,
+       and a port reset can tear a write that the core is capturing.
+     - Both holding registers have no reset and load only under the handshake. The interface states the outcome of a
+       transfer in flight at each reset.
+     - Each reset alone in each cycle of a register transfer between the clocks, in the testbench.
+   * - 11
+     - medium
+     - At 12 tagged tables there are 13 tiles and 28 macros against a floorplan of two rows of six.
+     - The tile grid follows ``TAGGED_TABLES`` + 1, and the tap and length lists follow the parameter.
+     - The floorplan at the chosen table count, and one floorplan each at 6 and at 12 tables.
+   * - 12
+     - medium
+     - The checkpoint pair cannot face both pin edges east within the north band.
+     - Superseded by case 3 of the second review. The pair stands side by side, mirrored, with both pin edges facing
+       one vertical channel toward the history logic.
+     - The floorplan check of macro orientation. Global routing around the pair is not run yet.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 34 28 26
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 13
+     - high
+     - A redirect registered at its pin lowers ``req_ready`` one cycle too late, so the first request of the
+       corrected path is accepted while the folds still hold wrong-path history.
+     - ``rdr_valid`` clears the ``req_ready`` register at the redirect's own edge, through the one gate that a
+       handshake may pass. A request accepted two edges after the redirect hashes with the restored state, which is
+       loaded at that edge. A request at the redirect's own edge belongs to the old path and is not appended.
+     - Testbench: a request offered in the cycle after a redirect, and a request at the redirect's edge.
+   * - 14
+     - high
+     - With toggled request and acknowledge flags, a core reset alone after an odd number of accesses either
+       acknowledges a write that the core never executes or replays an old command.
+     - A four-phase handshake on level flags that are both 0 when idle. The port starts a request only when it sees
+       the acknowledge low. A core reset can still make the core execute an acknowledged command once more, and the
+       interface states that outcome.
+     - Testbench: a core reset alone after an odd and after an even number of accesses, in every phase of a
+       transfer.
+   * - 15
+     - high
+     - The checkpoint macros were to be turned by 90 degrees, which a FinFET process with one fin direction cannot
+       make, and which the kit's abstracts would not show.
+     - Every macro is placed in R0, MX, MY or R180 only. The checkpoint pair stands side by side, mirrored, with its
+       pin edges facing a vertical channel that opens toward the history logic.
+     - The floorplan script refuses other orientations, and the floorplan check tests every macro.
+   * - 16
+     - medium
+     - After a redirect the sequence number moved back to the named ID, so the recent-allocation check took new
+       requests for old ones and wrong-path tokens for new ones.
+     - The ID stays in the low six bits, and each redirect advances the upper bits, so every sequence number is above
+       every earlier one. The stated distance counts these jumps.
+     - Testbench: the reallocation race across a redirect, against the reference model.
