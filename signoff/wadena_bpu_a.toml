@@ -1,0 +1,62 @@
+# Wadena-BPU revision A sign-off
+
+include = "signoff/wadena_bpu_a.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/wadena_bpu.v"
+def = "build/a/final.def"
+gds = "build/a/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wadena_bpu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wadena_bpu_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset from outside, synchronized to clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "register port reset from outside, synchronized to reg_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "the synchronizer flops shift as part of the chains, so the reset structure is checked in the functional mode"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regport.request_flag", "u_regs.ack_flag"]
+reason = "request and acknowledge flags of the register port, each held until the other side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.command_write", "u_regport.command_addr", "u_regport.command_wdata", "u_regs.read_data_hold"]
+reason = "command and read data words, loaded only under the handshake and held while the other side samples them"
