@@ -1,0 +1,33 @@
+Runs
+====
+
+This table lists the layout runs of Wadena-BPU. Each row is one revision of one run, with the figures of the
+last stage that it reached. Timing is at the slow corner (SS, 0.63 V, 100 C) in the functional mode, on placement
+wires with ideal clocks, until the clock tree exists. Hold before the tree is shown only for completeness, because
+the tree and its repair are still to come. Overflow is the count of global routing's overflow markers
+on the placed design, and the DRC count is the router's. Area is the placed cell and macro area. The tree rows
+give hold after hold repair; their setup after it was not reported.
+
+Runs marked *stub* used a stub netlist with an assumed standard-cell area, so their timing says nothing about
+the design. The *trial RTL netlist* was a scratch synthesis of the RTL before the project's synthesis ran, and the
+*synthesized netlist* is that of ``make synth``. The records beside this file describe the runs that decided
+something, the tree and routing trials among them.
+
+======================  ===  ===============  ========  ========  ========  ========  =====  ========  ========================
+Run                     Rev  Stage            WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area      Record
+                                                                  (ps)                       (um2)
+======================  ===  ===============  ========  ========  ========  ========  =====  ========  ========================
+stub, 6 tables          A    placed           173.1     0.0       -6.5      --        --     9,474     stub_table_counts.rst
+stub, 6 tables          B    placed           195.2     0.0       -7.4      --        --     9,451     stub_table_counts.rst
+stub, 11 tables         A    placed           149.5     0.0       -7.2      --        --     13,371    stub_table_counts.rst
+stub, 11 tables         B    placed           162.5     0.0       -8.0      --        --     13,343    stub_table_counts.rst
+stub, 12 tables         A    placed           160.2     0.0       -7.8      --        --     14,152    stub_table_counts.rst
+stub, 12 tables         B    placed           181.1     0.0       -7.4      --        --     14,121    stub_table_counts.rst
+trial RTL netlist       A    placed           39.4      0.0       -10.3     138       --     16,329    trial_netlist.rst
+trial RTL netlist       B    placed           38.9      0.0       -9.6      40        --     16,293    trial_netlist.rst
+synthesized netlist     A    placed           50.0      0.0       -9.7      144       --     16,199    netlist_placement.rst
+synthesized netlist     B    placed           42.9      0.0       -10.0     62        --     16,198    netlist_placement.rst
+synthesized netlist     A    tree (trial)     --        --        0.2       --        --     --        clock_tree_trial.rst
+synthesized netlist     B    tree (trial)     --        --        0.1       --        --     --        clock_tree_trial.rst
+trial RTL netlist       B    routed (trial)   --        --        --        --        726    --        routing_trial.rst
+======================  ===  ===============  ========  ========  ========  ========  =====  ========  ========================
