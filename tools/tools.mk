@@ -5,9 +5,9 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 PYTHON ?= python3
 GATESYN := gatesyn
-PNR := laypnr -threads $(PNR_THREADS) -no_splash -exit
+PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
 SIM := poppy
-EQCHECK := eqcheck
+EQCHECK = eqcheck
 SIGNOFF := signoff
 OPENROAD := openroad -no_splash -exit
 
