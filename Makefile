@@ -168,3 +168,8 @@ check-floorplan-bad: $(foreach rev,$(REVS),$(BUILD)/$(rev)/5_place.odb)
 # Report the utilization on the notched outline
 utilization: $(foreach rev,$(REVS),$(BUILD)/$(rev)/5_place.odb)
 	$(OPENROAD) -no_init -python scripts/utilization.py $(BUILD)/a/5_place.def $(BUILD)/b/5_place.def
+
+# Continuous integration, on a clean checkout
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

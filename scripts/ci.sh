@@ -1,0 +1,45 @@
+#!/bin/bash
+# Continuous integration steps
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+
+passed=0
+failed=0
+failures=()
+
+# Run one step, log it and count it
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    echo "ci: $name"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 40 "$log"
+    fi
+    grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF ' "$log" || true
+}
+
+# Function: design, testbench and mutants
+step function signoff run signoff/wadena_bpu_a.toml --only lock,design,bench,mutants --out build/ci/function
+
+# Flow at full size through placement, both revisions
+step synth make synth
+step place make place
+step check_floorplan make check-floorplan
+step check_floorplan_fails_on_bad_input make check-floorplan-bad
+step early_a signoff run signoff/wadena_bpu_a.toml --early build/a/5_place.def --out build/ci/early_a
+step early_b signoff run signoff/wadena_bpu_b.toml --early build/b/5_place.def --out build/ci/early_b
+
+if [ "$failed" -gt 0 ]; then
+    echo "ci: failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
