@@ -1,0 +1,139 @@
+# Wadena-BPU netlist checks
+
+# Settings
+CHECKS := build/checks
+CHECK_THREADS := 4
+CHECK_REVS := a b
+CHECK_PNR = laypnr -threads $(CHECK_THREADS) -no_splash -exit
+CHECK_RTL = $(call design_list,files)
+SIMULATE = SIM=$(SIM) bash tools/simulate.sh
+MACRO_MODELS := rtl/models/fakeregfile_128x64.sv rtl/models/fakeram7_64x256.sv
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+EQUIV_BUDGET_S ?= 3600
+FOUR_STATE_SEEDS ?= 1 2 3
+SCAN_SEED ?= 1
+
+# Layout stage whose netlist the checks take
+# The routed database is taken once both revisions have one. Set CHECK_STAGE to take another.
+CHECK_STAGE ?= $(if $(wildcard build/a/final.odb),$(if $(wildcard build/b/final.odb),final,5_place),5_place)
+check_netlist = $(CHECKS)/netlist/$(1)/$(CHECK_STAGE).v
+
+.PHONY: checks checks-bad equiv equiv-synth equiv-bad four-state four-state-bad scan-shift scan-shift-bad
+.PHONY: gatesim gatesim-bad
+.PHONY: $(foreach rev,$(CHECK_REVS),equiv-$(rev) scan-shift-$(rev))
+
+# Run the checks one after another, so that they stay within their thread count
+.NOTPARALLEL: checks checks-bad equiv scan-shift
+
+checks: equiv four-state scan-shift
+checks-bad: equiv-bad four-state-bad scan-shift-bad gatesim-bad
+
+# Write a layout's netlist
+$(CHECKS)/netlist/%.v: build/%.odb tools/write_netlist.tcl
+	@mkdir -p $(@D)
+	@LAYOUT=$< NETLIST=$@ $(CHECK_PNR) tools/write_netlist.tcl > $(@:.v=.log) 2>&1 || \
+	    { tail -n 20 $(@:.v=.log); rm -f $@; exit 1; }
+	@tail -n 1 $(@:.v=.log)
+
+# Give the kit's cell models every threshold
+# The kit ships models of its RVT cells alone. The LVT and SLVT cells have the same function,
+# so each model is copied under their names.
+$(CELL_MODELS): $(wildcard $(KIT_CELL_MODELS)/asap7sc7p5t_*.v)
+	@mkdir -p $(@D)
+	@for flavor in R L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" $(KIT_CELL_MODELS)/asap7sc7p5t_*.v; \
+	done > $@
+	@echo "cells: $$(grep -c '^module' $@) cell models in $@"
+
+# Equivalence of a netlist and the RTL
+# $(1) name, $(2) netlist
+define equiv_rule
+equiv-$(1): $(2)
+	$(PYTHON) tools/equiv.py --netlist $(2) --work $(CHECKS)/equiv/$(1) --threads $(CHECK_THREADS) \
+	    --budget $(EQUIV_BUDGET_S) --gatesyn $(GATESYN) --eqcheck $(EQCHECK)
+endef
+
+$(eval $(call equiv_rule,synth,$(SYNTH_DIR)/wadena_bpu.v))
+$(foreach rev,$(CHECK_REVS),$(eval $(call equiv_rule,$(rev),$(call check_netlist,$(rev)))))
+
+equiv: equiv-synth $(foreach rev,$(CHECK_REVS),equiv-$(rev))
+
+# Show that equivalence fails on a netlist with two inputs swapped
+equiv-bad: $(SYNTH_DIR)/wadena_bpu.v
+	@mkdir -p $(CHECKS)/bad
+	$(PYTHON) tests/cases/bad_netlist.py $< $(CHECKS)/bad/swap_inputs.v --fault swap-inputs
+	-$(PYTHON) tools/equiv.py --netlist $(CHECKS)/bad/swap_inputs.v --work $(CHECKS)/bad/equiv \
+	    --threads $(CHECK_THREADS) --budget 1200 --gatesyn $(GATESYN) --eqcheck $(EQCHECK)
+	@grep -qx 'exit 1' $(CHECKS)/bad/equiv/result.txt || \
+	    { echo "equiv-bad: the check did not find the swapped inputs"; exit 1; }
+	@echo "equiv-bad: not equivalent, as it must be"
+
+# Four-state check of the RTL and the synthesized netlist from unknown state
+four-state: $(CELL_MODELS) $(SYNTH_DIR)/wadena_bpu.v
+	@for seed in $(FOUR_STATE_SEEDS); do \
+	    $(SIMULATE) $(CHECKS)/four_state/rtl_$$seed.log 'FOUR-STATE PASS' $(CHECK_RTL) $(MACRO_MODELS) \
+	        -v $(CELL_MODELS) -nospecify tools/four_state_tb.sv --top four_state_tb --threads $(CHECK_THREADS) \
+	        --seed $$seed +seed=$$seed || exit 1; \
+	    $(SIMULATE) $(CHECKS)/four_state/synth_$$seed.log 'FOUR-STATE PASS' $(SYNTH_DIR)/wadena_bpu.v \
+	        -v $(CELL_MODELS) $(addprefix -v ,$(MACRO_MODELS)) -nospecify tools/four_state_tb.sv \
+	        --top four_state_tb --threads $(CHECK_THREADS) --seed $$seed +seed=$$seed || exit 1; \
+	done
+
+# Show that the four-state check fails on RTL whose clear flag has no reset
+four-state-bad: $(CELL_MODELS)
+	$(PYTHON) tests/cases/bad_rtl.py $(CHECKS)/bad/clear_busy_unreset --fault clear-busy-unreset
+	@$(SIMULATE) $(CHECKS)/bad/clear_busy_unreset/four_state.log 'FOUR-STATE FAIL' \
+	    -f $(CHECKS)/bad/clear_busy_unreset/rtl.f $(MACRO_MODELS) -v $(CELL_MODELS) -nospecify \
+	    tools/four_state_tb.sv --top four_state_tb --threads $(CHECK_THREADS) --seed 1 +seed=1
+	@echo "four-state-bad: unknown control outputs found, as they must be"
+
+# Trace the chains of a netlist and shift through them
+# $(1) name, $(2) netlist
+define scan_rule
+scan-shift-$(1): $(CELL_MODELS) $(2)
+	@mkdir -p $(CHECKS)/scan/$(1)
+	$(PYTHON) tools/scan_chains.py $(2) --include $(CHECKS)/scan/$(1)/chains.svh \
+	    --report $(CHECKS)/scan/$(1)/chains.txt
+	@$(SIMULATE) $(CHECKS)/scan/$(1)/shift.log 'SCAN-SHIFT PASS' $(2) -v $(CELL_MODELS) \
+	    $(addprefix -v ,$(MACRO_MODELS)) -nospecify +incdir+$(CHECKS)/scan/$(1) tools/scan_shift_tb.sv \
+	    --top scan_shift_tb --threads $(CHECK_THREADS) --seed $(SCAN_SEED) +seed=$(SCAN_SEED)
+endef
+
+$(foreach rev,$(CHECK_REVS),$(eval $(call scan_rule,$(rev),$(call check_netlist,$(rev)))))
+
+scan-shift: $(foreach rev,$(CHECK_REVS),scan-shift-$(rev))
+
+# Show that the scan check fails on two broken netlists of revision A
+# The first has two scan outputs exchanged, which the trace finds. The second has a clock
+# gate whose test enable is tied low, which only the simulation finds.
+scan-shift-bad: $(CELL_MODELS) $(call check_netlist,a)
+	@mkdir -p $(CHECKS)/bad/scan_swapped $(CHECKS)/bad/scan_gate
+	$(PYTHON) tests/cases/bad_netlist.py $(call check_netlist,a) $(CHECKS)/bad/scan_swapped/netlist.v \
+	    --fault scan-outputs-swapped
+	! $(PYTHON) tools/scan_chains.py $(CHECKS)/bad/scan_swapped/netlist.v \
+	    --include $(CHECKS)/bad/scan_swapped/chains.svh --report $(CHECKS)/bad/scan_swapped/chains.txt \
+	    > $(CHECKS)/bad/scan_swapped/trace.log 2>&1
+	@grep 'FAULT' $(CHECKS)/bad/scan_swapped/trace.log
+	$(PYTHON) tests/cases/bad_netlist.py $(call check_netlist,a) $(CHECKS)/bad/scan_gate/netlist.v \
+	    --fault gate-test-enable-low
+	$(PYTHON) tools/scan_chains.py $(CHECKS)/bad/scan_gate/netlist.v --include $(CHECKS)/bad/scan_gate/chains.svh \
+	    --report $(CHECKS)/bad/scan_gate/chains.txt > $(CHECKS)/bad/scan_gate/trace.log
+	@$(SIMULATE) $(CHECKS)/bad/scan_gate/shift.log 'SCAN-SHIFT FAIL' $(CHECKS)/bad/scan_gate/netlist.v \
+	    -v $(CELL_MODELS) $(addprefix -v ,$(MACRO_MODELS)) -nospecify +incdir+$(CHECKS)/bad/scan_gate \
+	    tools/scan_shift_tb.sv --top scan_shift_tb --threads $(CHECK_THREADS) --seed 1 +seed=1
+	@echo "scan-shift-bad: both broken netlists fail, as they must"
+
+# Run the testbench on the synthesized netlist from three random starts and from all ones
+gatesim: $(CELL_MODELS) $(SYNTH_DIR)/wadena_bpu.v
+	$(PYTHON) tools/gatesim.py --netlist $(SYNTH_DIR)/wadena_bpu.v --cells $(CELL_MODELS) --models $(MACRO_MODELS) \
+	    --out $(CHECKS)/gatesim --jobs $(CHECK_THREADS) --simulator $(SIM)
+
+# Show that the testbench fails on the netlist with two inputs swapped, in its shortest run
+gatesim-bad: $(CELL_MODELS) $(SYNTH_DIR)/wadena_bpu.v
+	@mkdir -p $(CHECKS)/bad
+	$(PYTHON) tests/cases/bad_netlist.py $(SYNTH_DIR)/wadena_bpu.v $(CHECKS)/bad/swap_inputs.v --fault swap-inputs
+	! $(PYTHON) tools/gatesim.py --netlist $(CHECKS)/bad/swap_inputs.v --cells $(CELL_MODELS) --models $(MACRO_MODELS) \
+	    --out $(CHECKS)/bad/gatesim --jobs 1 --simulator $(SIM) --only directed --starts random:1
+	@grep -h '^BENCH FAIL' $(CHECKS)/bad/gatesim/*.log
+	@echo "gatesim-bad: the testbench fails, as it must"
