@@ -137,7 +137,8 @@ Resets
 ------
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Hold ``rst_n`` low for at least 4 ``clk`` cycles and
-``reg_rst_n`` for at least 4 ``reg_clk`` cycles. After ``rst_n`` rises the core clears its tables for about 130
+``reg_rst_n`` for at least 4 ``reg_clk`` cycles. At power-up, assert both and keep ``rst_n`` low until ``reg_rst_n``
+has been low for 4 ``reg_clk`` cycles, because the register port's flag and holding registers power up unknown. After ``rst_n`` rises the core clears its tables for about 130
 cycles, and ``req_ready`` and ``upd_ready`` then rise together (the specification, section Resets and clear, gives
 the exact edge). No port accepts a transfer while the logic behind it is in reset.
 

@@ -408,6 +408,10 @@ Reset                     Minimum length                    Clears
 ``reg_rst_n`` (port)      4 ``reg_clk`` cycles (40 ns)      The port's request flag and ``reg_ack``
 ========================  ================================  ==============================================
 
+At power-up both resets must be asserted, and ``rst_n`` must stay low until ``reg_rst_n`` has been low for 4
+``reg_clk`` cycles. The port's request flag and both holding registers power up unknown, and the core would
+otherwise execute whatever command the holding register holds if the flag powers up high.
+
 The core minimum covers the synchronizer, the reset register, the clock gates' latches and one edge with the reset
 applied. The port minimum also lets the port's acknowledge synchronizer settle to the core's lowered flag before
 the port takes a new request.
