@@ -31,6 +31,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# byte offset within a fetch block
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "upd_addr[0]", "upd_addr[1]", "upd_addr[2]", "upd_addr[3]", "upd_addr[4]"]
+reason = "a fetch block is 32-byte aligned, so address bits 4 to 0 carry nothing the predictor uses"
+
 # reset synchronizers
 [[crossing]]
 scheme = "reset"
@@ -43,12 +49,6 @@ scheme = "reset"
 from = ["reg_rst_n"]
 modes = ["func"]
 reason = "register port reset from outside, synchronized to reg_clk"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "the synchronizer flops shift as part of the chains, so the reset structure is checked in the functional mode"
 
 # register port handshake
 [[crossing]]
