@@ -9,6 +9,7 @@ include flow/config.mk
 # The thread count is set first, because the tool commands take it when they are defined.
 PNR_THREADS := $(THREADS)
 include tools/tools.mk
+include tools/checks.mk
 
 REVS := a b
 NETLIST ?= build/synth/wadena_bpu.v
@@ -25,6 +26,15 @@ export FLOOR_CELL_AREA := $(FLOOR_ASSUMED_CELL_AREA)
 endif
 
 .SECONDARY:
+
+# Layout views for the GDS merge
+# The macros ship no layout, so they stay empty cells in the GDS.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavor,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/$(FLOOR_TABLE_MACRO).lef $(PLATFORM_DIR)/lef/$(FLOOR_CKPT_MACRO).lef
+GDS_CELLS = $(foreach flavor,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+GDS_ALLOW_EMPTY = fake.*
 
 build/flow/stub/wadena_bpu_t%.v: $(STAMPS)/tests/cases/stub_netlist.py.md5
 	$(PYTHON) tests/cases/stub_netlist.py --tables $* --output $@
@@ -48,6 +58,7 @@ SETTINGS_scan_swap := $(filter SCAN_%,$(.VARIABLES))
 SETTINGS_global_place := $(filter SCAN_% PLACE_%,$(.VARIABLES))
 SETTINGS_detail_place := $(filter PLACE_%,$(.VARIABLES))
 SETTINGS_clock_tree := $(filter PLACE_% CTS_%,$(.VARIABLES))
+SETTINGS_route := $(filter PLACE_% ROUTE_% ECO_%,$(.VARIABLES))
 
 $(STAMPS)/settings/%.txt: FORCE
 	@mkdir -p $(dir $@)
@@ -123,9 +134,52 @@ $(BUILD)/$(1)/6_tree.odb: $(BUILD)/$(1)/5_place.odb $(call stamps,flow/common.tc
 	@mkdir -p $(BUILD)/$(1)/reports
 	$(call run_stage,$(1),clock_tree,6_tree,5_place)
 
+$(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/6_tree.odb $(call stamps,flow/common.tcl flow/route.tcl $(SDC_FUNC)) \
+        $(STAMPS)/settings/route.txt
+	$(call run_stage,$(1),route,7_route,6_tree)
+
+# Extract a routed stage's wires
+$(BUILD)/$(1)/%.spef: $(BUILD)/$(1)/%.odb $(call stamps,flow/extract.tcl)
+	@echo "extract: $$*.odb for revision $(1)"
+	@REV=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_INPUT=$$< SPEF=$$@ \
+	    $(PNR) flow/extract.tcl > $(BUILD)/$(1)/logs/$$*_extract.log 2>&1 && test -s $$@ || \
+	    { tail -n 30 $(BUILD)/$(1)/logs/$$*_extract.log; exit 1; }
+
+# Repair the last violations on the routed database
+$(BUILD)/$(1)/8_eco.odb: $(BUILD)/$(1)/7_route.odb $(BUILD)/$(1)/7_route.spef \
+        $(call stamps,flow/common.tcl flow/eco.tcl $(SDC_FUNC)) $(STAMPS)/settings/route.txt
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "stage: eco for revision $(1)"
+	@REV=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FUNC=$(SDC_FUNC) STAGE_INPUT=$(BUILD)/$(1)/7_route.odb \
+	    SPEF=$(BUILD)/$(1)/7_route.spef $(PNR) flow/eco.tcl > $(BUILD)/$(1)/logs/8_eco.log 2>&1 && \
+	    test -s $(BUILD)/$(1)/8_eco.odb || { tail -n 30 $(BUILD)/$(1)/logs/8_eco.log; echo "stage: eco for revision $(1) failed"; exit 1; }
+
+# Write the final database, DEF and netlist
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/8_eco.odb \
+        $(call stamps,flow/final.tcl)
+	@echo "stage: final for revision $(1)"
+	@REV=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_INPUT=$(BUILD)/$(1)/8_eco.odb \
+	    $(PNR) flow/final.tcl > $(BUILD)/$(1)/logs/final.log 2>&1 && test -s $(BUILD)/$(1)/final.def || \
+	    { tail -n 30 $(BUILD)/$(1)/logs/final.log; exit 1; }
+
+# Merge the cell layouts into the final DEF
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(call stamps,flow/gds.py)
+	@echo "stage: gds for revision $(1)"
+	@$(KLAYOUT_PYTHON) flow/gds.py --def $(BUILD)/$(1)/final.def --top $(DESIGN_NAME) \
+	    --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach gds,$(GDS_CELLS),--gds $(gds)) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --output $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1 || \
+	    { tail -n 30 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/logs/gds.log
+
+
 floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
 place-$(1): $(BUILD)/$(1)/5_place.odb $(BUILD)/$(1)/reports/5_place_func.txt $(BUILD)/$(1)/reports/5_place_shift.txt
 tree-$(1): $(BUILD)/$(1)/6_tree.odb
+route-$(1): $(BUILD)/$(1)/7_route.odb
+final-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds \
+    $(foreach mode,func shift,$(foreach corner,SS FF,$(BUILD)/$(1)/reports/final_$(mode)_$(corner).txt)) \
+    $(foreach corner,SS TT FF,$(BUILD)/$(1)/reports/clock_$(corner).txt)
 
 # Judge the constraints and taps on the placed design
 early-$(1): $(BUILD)/$(1)/5_place.odb
@@ -144,8 +198,39 @@ endef
 
 $(foreach rev,$(REVS),$(eval $(call stages,$(rev))))
 
+# Report the timing of a routed stage in each mode at each corner on extracted wires
+# $(1) revision, $(2) stage
+define routed_report
+$(BUILD)/$(1)/reports/$(2)_%.txt: $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).spef \
+        $(call stamps,flow/report_routed.tcl $(SDC_FUNC) $(SDC_SHIFT))
+	@mkdir -p $(BUILD)/$(1)/reports
+	@REV=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_INPUT=$(BUILD)/$(1)/$(2).odb SPEF=$(BUILD)/$(1)/$(2).spef \
+	    MODE=$$(firstword $$(subst _, ,$$*)) CORNER=$$(lastword $$(subst _, ,$$*)) \
+	    SDC_MODE=constraints/wadena_bpu_$$(firstword $$(subst _, ,$$*)).sdc REPORT=$$@ \
+	    REPORT_PATHS=$(BUILD)/$(1)/reports/$(2)_$$*_paths.txt \
+	    $(PNR) flow/report_routed.tcl > $(BUILD)/$(1)/logs/$(2)_$$*_report.log 2>&1 && test -s $$@ || \
+	    { tail -n 30 $(BUILD)/$(1)/logs/$(2)_$$*_report.log; exit 1; }
+	@cat $$@
+endef
+
+$(foreach rev,$(REVS),$(foreach stage,7_route final,$(eval $(call routed_report,$(rev),$(stage)))))
+
+# Report the clock trees of the final layout at each corner
+define clock_report
+$(BUILD)/$(1)/reports/clock_%.txt: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
+        $(call stamps,scripts/clock_report.tcl $(SDC_FUNC))
+	@REV=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_INPUT=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/final.spef \
+	    SDC_FUNC=$(SDC_FUNC) CORNER=$$* REPORT=$$@ \
+	    $(PNR) scripts/clock_report.tcl > $(BUILD)/$(1)/logs/clock_$$*.log 2>&1 && test -s $$@ || \
+	    { tail -n 30 $(BUILD)/$(1)/logs/clock_$$*.log; exit 1; }
+	@cat $$@
+endef
+
+$(foreach rev,$(REVS),$(eval $(call clock_report,$(rev))))
+
 .PHONY: floorplan place tree early picture congestion ir check-floorplan check-floorplan-bad utilization
 .PHONY: $(foreach rev,$(REVS),floorplan-$(rev) place-$(rev) early-$(rev) picture-$(rev) congestion-$(rev) ir-$(rev) tree-$(rev))
+.PHONY: $(foreach rev,$(REVS),route-$(rev) final-$(rev)) route final
 
 floorplan: $(foreach rev,$(REVS),floorplan-$(rev))
 place: $(foreach rev,$(REVS),place-$(rev))
@@ -154,6 +239,8 @@ picture: $(foreach rev,$(REVS),picture-$(rev))
 congestion: $(foreach rev,$(REVS),congestion-$(rev))
 ir: $(foreach rev,$(REVS),ir-$(rev))
 tree: $(foreach rev,$(REVS),tree-$(rev))
+route: $(foreach rev,$(REVS),route-$(rev))
+final: $(foreach rev,$(REVS),final-$(rev))
 
 # Hold the placed revisions to the floorplan and scan targets
 check-floorplan: $(foreach rev,$(REVS),$(BUILD)/$(rev)/5_place.odb)
@@ -173,3 +260,56 @@ utilization: $(foreach rev,$(REVS),$(BUILD)/$(rev)/5_place.odb)
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Routed checks
+# Each revision's layout is held to both modes' constraints, and its router report and
+# timing to the pending list. ROUTED names the stage that they read.
+ROUTED ?= final
+MODES := func shift
+CHECK_ENDPOINTS_func := *
+CHECK_ENDPOINTS_shift := */SI scan_out*
+CORNERS := SS FF
+
+define routed_checks
+check-routed-$(1): $(BUILD)/$(1)/$(ROUTED).odb
+	$(foreach mode,$(MODES),CHECK_DEF=$(BUILD)/$(1)/$(ROUTED).def CHECK_SDC=constraints/wadena_bpu_$(mode).sdc \
+	    CHECK_ENDPOINTS='$(CHECK_ENDPOINTS_$(mode))' $(OPENROAD) -no_init scripts/check_routed.tcl &&) true
+
+check-results-$(1): $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/$(1)/reports/$(ROUTED)_$(mode)_$(corner).txt))
+	$(PYTHON) scripts/check_results.py --name wadena_bpu_$(1) --pending signoff/pending \
+	    --drc $(BUILD)/$(1)/reports/$(if $(filter final,$(ROUTED)),final_drc.rpt,7_route_drc.rpt) \
+	    $$(foreach report,$$^,--timing $$(report))
+
+signoff-$(1): final-$(1)
+	$(SIGNOFF) run -j $(THREADS) signoff/wadena_bpu_$(1).toml --out build/flow/signoff/$(1)
+endef
+
+$(foreach rev,$(REVS),$(eval $(call routed_checks,$(rev))))
+
+.PHONY: $(foreach rev,$(REVS),check-routed-$(rev) check-results-$(rev) signoff-$(rev))
+.PHONY: check-routed check-results check-slvt check-macro-hold check-pins check-routed-bad signoff
+
+check-routed: $(foreach rev,$(REVS),check-routed-$(rev))
+check-results: $(foreach rev,$(REVS),check-results-$(rev))
+
+# Hold the SLVT share and the hold cells at the macro inputs to their limits
+check-slvt: $(foreach rev,$(REVS),$(BUILD)/$(rev)/$(ROUTED).odb)
+	$(OPENROAD) -no_init -python scripts/check_slvt.py $(foreach rev,$(REVS),$(BUILD)/$(rev)/$(ROUTED).def)
+
+check-macro-hold: $(foreach rev,$(REVS),$(BUILD)/$(rev)/$(ROUTED).odb)
+	$(OPENROAD) -no_init -python scripts/check_macro_hold.py $(foreach rev,$(REVS),$(BUILD)/$(rev)/$(ROUTED).def)
+
+# Compare the pins of the routed revisions
+check-pins: $(foreach rev,$(REVS),$(BUILD)/$(rev)/$(ROUTED).odb)
+	$(OPENROAD) -no_init -python scripts/check_floorplan.py --config flow/config.mk --routed \
+	    --revision-a $(BUILD)/a/$(ROUTED).def --revision-b $(BUILD)/b/$(ROUTED).def
+
+# Show the routed checks failing on broken copies of revision A
+check-routed-bad: $(BUILD)/a/$(ROUTED).odb
+	$(OPENROAD) -no_init -python tests/cases/bad_routed.py --config flow/config.mk \
+	    --def $(BUILD)/a/$(ROUTED).def --out build/flow/bad_routed
+
+# Rebuild both revisions to GDS, run the sign-off on each, one at a time, and the own checks
+signoff:
+	$(MAKE) final
+	$(MAKE) -k signoff-a signoff-b check-pins check-slvt check-macro-hold check-routed check-results

@@ -6,7 +6,9 @@ last stage that it reached. Timing is at the slow corner (SS, 0.63 V, 100 C) in 
 wires with ideal clocks, until the clock tree exists. Hold before the tree is shown only for completeness, because
 the tree and its repair are still to come. Overflow is the count of global routing's overflow markers
 on the placed design, and the DRC count is the router's. Area is the placed cell and macro area. The tree rows
-give hold after hold repair; their setup after it was not reported.
+give hold after hold repair; their setup after it was not reported. Routed rows give setup at SS and the worse
+hold of SS and FF, both on extracted wires in the functional mode, the overflow of the routing stage's own global
+route, and the area without fill.
 
 Runs marked *stub* used a stub netlist with an assumed standard-cell area, so their timing says nothing about
 the design. The *trial RTL netlist* was a scratch synthesis of the RTL before the project's synthesis ran, and the
@@ -30,4 +32,8 @@ synthesized netlist     B    placed           42.9      0.0       -10.0     62  
 synthesized netlist     A    tree (trial)     --        --        0.2       --        --     --        clock_tree_trial.rst
 synthesized netlist     B    tree (trial)     --        --        0.1       --        --     --        clock_tree_trial.rst
 trial RTL netlist       B    routed (trial)   --        --        --        --        726    --        routing_trial.rst
+synthesized netlist     A    routed           +34.3     0.0       +0.6      310       24     --        route_signoff.rst
+synthesized netlist     A    signed off (1)   +21.4     0.0       -9.7      90        18     --        route_signoff.rst
+synthesized netlist     A    final            +35.0     0.0       -1.7      13        0      16,652    route_signoff.rst
+synthesized netlist     A    final (fixes)    +37.2     0.0       +5.4      5         0      16,596    route_signoff.rst
 ======================  ===  ===============  ========  ========  ========  ========  =====  ========  ========================

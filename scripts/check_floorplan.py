@@ -59,8 +59,8 @@ def outline(block):
     return {"west": west, "east": east, "south": south, "top": top, "notch_x": notch_x, "notch_y": notch_y}
 
 
-def pin_side(box, shape):
-    # Name the die edge that a pin shape touches
+def pin_side(box, shape, standoff=0):
+    # Name the die edge that a pin shape touches, or stands off by at most the notch standoff
     x0, y0, x1, y1 = box
     if y1 == shape["top"] and shape["west"] <= x0 and x1 <= shape["notch_x"]:
         return "north"
@@ -70,9 +70,9 @@ def pin_side(box, shape):
         return "west"
     if x1 == shape["east"] and y1 <= shape["notch_y"]:
         return "east"
-    if x1 == shape["notch_x"] and y0 >= shape["notch_y"]:
+    if shape["notch_x"] - standoff <= x1 <= shape["notch_x"] and y0 >= shape["notch_y"]:
         return "notch"
-    if y1 == shape["notch_y"] and x0 >= shape["notch_x"]:
+    if shape["notch_y"] - standoff <= y1 <= shape["notch_y"] and x0 >= shape["notch_x"]:
         return "notch"
     return "inside"
 
@@ -345,6 +345,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--revision-a", required=True)
     parser.add_argument("--revision-b", required=True)
+    parser.add_argument("--routed", action="store_true", help="also hold every port's net to have wires")
     args = parser.parse_args()
     settings = read_settings(args.config)
     checker = Checker()
@@ -390,6 +391,7 @@ def main():
 
     # Pin sides, keep-out, kept pins and tracks
     keepout = shape_b["west"] + round(float(settings["FLOOR_KEEPOUT_SHARE"]) * (shape_b["east"] - shape_b["west"]))
+    standoff = round(float(settings["FLOOR_NOTCH_PIN_STANDOFF"]) * dbu)
     pins_a = pins(block_a)
     pins_b = pins(block_b)
     for label, block, shape, found in (("revision A", block_a, shape_a, pins_a), ("revision B", block_b, shape_b, pins_b)):
@@ -401,7 +403,7 @@ def main():
                 wrong.append(f"{name} unplaced or unknown")
                 continue
             for layer_name, x0, y0, x1, y1 in shapes:
-                side = pin_side((x0, y0, x1, y1), shape)
+                side = pin_side((x0, y0, x1, y1), shape, standoff)
                 if side not in EDGE_GROUPS[group]:
                     wrong.append(f"{name} on {side}")
                 if side in ("north", "south") and x0 < keepout:
@@ -417,6 +419,15 @@ def main():
     west_b = sorted((shapes[0][2], name) for name, shapes in pins_b.items() if name.startswith("rdr_"))
     checker.item("west pins in order and at their heights", west_a == west_b and west_a,
                  f"{len(west_a)} pins, {'same' if west_a == west_b else 'different'} order and heights")
+
+    # Port nets routed
+    if args.routed:
+        for label, block in (("revision A", block_a), ("revision B", block_b)):
+            bare = [bterm.getName() for bterm in block.getBTerms()
+                    if bterm.getSigType() not in ("POWER", "GROUND")
+                    and (bterm.getNet() is None or bterm.getNet().getWire() is None)]
+            checker.item(f"{label} port nets routed", not bare,
+                         f"{len(block.getBTerms())} ports, {len(bare)} whose net has no wires {bare[:3]}")
 
     # Scan chains
     instances = sync_instances(settings)

@@ -38,6 +38,15 @@ step check_floorplan_fails_on_bad_input make check-floorplan-bad
 step early_a signoff run signoff/wadena_bpu_a.toml --early build/a/5_place.def --out build/ci/early_a
 step early_b signoff run signoff/wadena_bpu_b.toml --early build/b/5_place.def --out build/ci/early_b
 
+# Flow through detailed routing, both revisions, and the routed checks
+step route make route
+step check_routed make ROUTED=7_route check-routed
+step check_results make ROUTED=7_route check-results
+step check_slvt make ROUTED=7_route check-slvt
+step check_macro_hold make ROUTED=7_route check-macro-hold
+step check_pins make ROUTED=7_route check-pins
+step check_routed_fails_on_bad_input make ROUTED=7_route check-routed-bad
+
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
 fi
