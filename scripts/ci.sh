@@ -47,6 +47,10 @@ step check_macro_hold make ROUTED=7_route check-macro-hold
 step check_pins make ROUTED=7_route check-pins
 step check_routed_fails_on_bad_input make ROUTED=7_route check-routed-bad
 
+# Equivalence of the routed netlists, the four-state run and the scan shift, and their bad inputs
+step checks make CHECK_STAGE=7_route checks
+step checks_fail_on_bad_inputs make CHECK_STAGE=7_route checks-bad
+
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
 fi
