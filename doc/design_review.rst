@@ -24,24 +24,27 @@ First review
        2,500 macro input nets needs about five hold buffers, and a 25 fF macro clock pin on a shared leaf gives
        about 105 ps of clock slew against the 60 ps limit.
      - The macros are clocked about 15 ps early at FF (25 ps at SS), and each macro has its own clock buffer.
-     - Post-tree hold at every macro input at FF without hold buffers, the hold buffer count in the tile channels,
-       and the sign-off clock slew at the macro pins. Not run yet: the clock tree is not built.
+     - Post-tree hold at every macro input at FF, the hold cells in the tile channels and the clock slew at the
+       macro pins, in the clock tree stage and the clock report. On routed revision A the macros lead their earliest
+       feeding register by a median of 11.1 ps at FF, the worst macro clock slew is 34.0 ps at SS, and 177 hold
+       cells remain on macro inputs, 14 of them from the tree. Open.
    * - 2
      - high
      - Revision B's die starting at x = 16.94 um shifts the M3, M5 and M7 tracks by 16, 4 and 20 nm, so about 700
        kept pins move or leave B's tracks.
      - The west strip is a whole multiple of 8.64 um, which is a multiple of the site and of every vertical pitch,
        and the outline is chosen so that the strip is exactly 8% of the base area.
-     - The floorplan check compares every kept pin between the revisions and tests it against B's tracks. Routing
-       of B without router violations on its pins is not run yet.
+     - The floorplan check compares every kept pin between the revisions and tests it against B's tracks, on the
+       placed and on the routed layouts. Routing of B is part of CI.
    * - 3
      - high
      - A register behind a closed clock gate sees no edge during a synchronous reset and keeps its power-up value,
        so the folds or a control register stay corrupted after reset.
      - Every clock gate is enabled while its domain's synchronized reset is asserted. The reset's minimum length
        covers the synchronizer, the gate's latch and one edge.
-     - The testbench's reset runs from a random start state, and the four-state check that no control output is
-       unknown after reset. Gate-level runs from three random starts and from all ones are not run yet.
+     - The testbench's reset runs from a random start state, the four-state check that no control output is
+       unknown after reset, and the testbench on the synthesized netlist from three random starts and from all
+       ones, which passes. Gate-level runs on the final netlist wait for the next whole sign-off run.
    * - 4
      - high
      - North and south pins legal in revision A fall inside revision B's westmost tenth, so about 27 update pins
@@ -97,7 +100,8 @@ First review
      - The checkpoint pair cannot face both pin edges east within the north band.
      - Superseded by case 3 of the second review. The pair stands side by side, mirrored, with both pin edges facing
        one vertical channel toward the history logic.
-     - The floorplan check of macro orientation. Global routing around the pair is not run yet.
+     - The floorplan check of macro orientation, and global routing, which leaves no overflow marker around the
+       pair in revision A.
 
 Second review
 -------------
