@@ -62,8 +62,21 @@ def main():
     print(f"fault: {tables[0].getName()} turned R90, checkpoint pair moved 10 um west")
 
     # Break the first scan chain after its third flop
-    start = block_a.findBTerm("scan_in[0]").getNet()
-    loads = [iterm for iterm in start.getITerms() if iterm.getMTerm().getName() == "SI"]
+    # Follow the port's input buffer, if placement gave it one, to the first flop
+    net = block_a.findBTerm("scan_in[0]").getNet()
+    loads = []
+    for _ in range(4):
+        loads = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
+        if loads:
+            break
+        buffers = [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal()]
+        if len(buffers) != 1:
+            break
+        outputs = [iterm for iterm in buffers[0].getITerms() if iterm.isOutputSignal()]
+        net = outputs[0].getNet()
+    if not loads:
+        print("bad floorplan: no scan flop found behind scan_in[0]")
+        return 1
     victim = loads[0].getInst()
     for _ in range(3):
         following = victim.findITerm("QN").getNet()
