@@ -161,8 +161,10 @@ Port reset before the core sees the request  The command is dropped and never ex
 Port reset after the core saw the request    The command is executed exactly once. No ``reg_ack``. The port takes
                                              its next request only after the core has lowered its acknowledge.
 Both resets together                         Both sides return to idle and no ``reg_ack`` is returned. A command
-                                             that the port had taken is executed at most once, when the core
-                                             leaves its reset before the port has lowered its request flag.
+                                             that the port had taken is executed at most once after the core
+                                             leaves its reset, when the core leaves reset before the port has
+                                             lowered its request flag. The core may also have executed it before
+                                             the resets.
 ===========================================  =======================================================================
 
 A core reset alone drops every request and update still in flight when the reset is applied, three edges after

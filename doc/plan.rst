@@ -271,8 +271,8 @@ the following effects.
    with every earlier request's history bit, takes ``next_seq``, and returns its response as usual in cycle
    *r*\ +4. Its own history bit is not appended and its checkpoint is not written.
 3. From edge *r*\ +1, ``next_seq`` is {``next_seq[SEQ_BITS-1:6]`` + 1, *c* + 1 mod 64}, where ``next_seq`` is the
-   value before edge *r*. Every later sequence number is therefore above every earlier one, and the next request
-   gets ID *c*\ +1.
+   value before edge *r*, including the jump of any redirect at an earlier edge. Every later sequence number is
+   therefore above every earlier one, and the next request gets ID *c*\ +1.
 4. The history state becomes the checkpoint last written for ID *c*: the history registers themselves when their
    state has ID *c*, or else the store's entry *c*. A request at a redirect's own edge writes no checkpoint, so a
    later redirect that names its ID restores the older entry. The buffer is not restored. A request
