@@ -423,9 +423,11 @@ def main():
     # Port nets routed
     if args.routed:
         for label, block in (("revision A", block_a), ("revision B", block_b)):
+            # Skip inputs that nothing reads, such as the ignored address bits 4 to 0
             bare = [bterm.getName() for bterm in block.getBTerms()
                     if bterm.getSigType() not in ("POWER", "GROUND")
-                    and (bterm.getNet() is None or bterm.getNet().getWire() is None)]
+                    and (bterm.getNet() is None
+                         or (bterm.getNet().getWire() is None and len(bterm.getNet().getITerms()) > 0))]
             checker.item(f"{label} port nets routed", not bare,
                          f"{len(block.getBTerms())} ports, {len(bare)} whose net has no wires {bare[:3]}")
 
