@@ -11,39 +11,39 @@ cycles, acceptance) hold here too.
 Ports
 -----
 
-==================  =========  =====  ==========  =============================================================
-Port                Direction  Width  Clock       Description
-==================  =========  =====  ==========  =============================================================
-``clk``             in         1                  Core clock, 1.175 GHz
-``rst_n``           in         1      async       Core reset, active low
-``req_valid``       in         1      ``clk``     Request valid
-``req_ready``       out        1      ``clk``     Request ready
-``req_addr``        in         48     ``clk``     Fetch block address, bits 4:0 ignored
-``rsp_valid``       out        1      ``clk``     Response valid, four cycles after the request
-``rsp_taken``       out        8      ``clk``     Direction of each slot, 1 for taken
-``rsp_conf``        out        16     ``clk``     Confidence of slot *s* at bits 2\ *s* + 1 to 2\ *s*, 3 highest
-``rsp_token``       out        288    ``clk``     Update token
-``upd_valid``       in         1      ``clk``     Update valid
-``upd_ready``       out        1      ``clk``     Update ready
-``upd_addr``        in         48     ``clk``     Fetch block address of the predicted request
-``upd_branch``      in         8      ``clk``     Slots that hold a resolved conditional branch
-``upd_taken``       in         8      ``clk``     Outcome of each branch slot, 1 for taken
-``upd_mispredict``  in         8      ``clk``     Branch slots whose prediction was wrong
-``upd_token``       in         288    ``clk``     Token of the predicted request, unchanged
-``rdr_valid``       in         1      ``clk``     Redirect, always taken
-``rdr_id``          in         6      ``clk``     Checkpoint ID to restore
-``reg_clk``         in         1                  Register port clock, 100 MHz, asynchronous to ``clk``
-``reg_rst_n``       in         1      async       Register port reset, active low
-``reg_req``         in         1      ``reg_clk`` Request, held until ``reg_ack``
-``reg_write``       in         1      ``reg_clk`` 1 for a write
-``reg_addr``        in         8      ``reg_clk`` Byte address
-``reg_wdata``       in         32     ``reg_clk`` Write data
-``reg_ack``         out        1      ``reg_clk`` One-cycle acknowledge
-``reg_rdata``       out        32     ``reg_clk`` Read data, valid while ``reg_ack`` is high
-``scan_en``         in         1      both        Scan shift enable, 0 in functional mode
-``scan_in``         in         16     both        Scan chain inputs
-``scan_out``        out        16     both        Scan chain outputs
-==================  =========  =====  ==========  =============================================================
+==================  =========  =====  ============  =============================================================
+Port                Direction  Width  Clock         Description
+==================  =========  =====  ============  =============================================================
+``clk``             in         1                    Core clock, 1.175 GHz
+``rst_n``           in         1      async         Core reset, active low
+``req_valid``       in         1      ``clk``       Request valid
+``req_ready``       out        1      ``clk``       Request ready
+``req_addr``        in         48     ``clk``       Fetch block address, bits 4:0 ignored
+``rsp_valid``       out        1      ``clk``       Response valid, four cycles after the request
+``rsp_taken``       out        8      ``clk``       Direction of each slot, 1 for taken
+``rsp_conf``        out        16     ``clk``       Confidence of slot *s* at bits 2\ *s* + 1 to 2\ *s*, 3 highest
+``rsp_token``       out        288    ``clk``       Update token
+``upd_valid``       in         1      ``clk``       Update valid
+``upd_ready``       out        1      ``clk``       Update ready
+``upd_addr``        in         48     ``clk``       Fetch block address of the predicted request
+``upd_branch``      in         8      ``clk``       Slots that hold a resolved conditional branch
+``upd_taken``       in         8      ``clk``       Outcome of each branch slot, 1 for taken
+``upd_mispredict``  in         8      ``clk``       Branch slots whose prediction was wrong
+``upd_token``       in         288    ``clk``       Token of the predicted request, unchanged
+``rdr_valid``       in         1      ``clk``       Redirect, always taken
+``rdr_id``          in         6      ``clk``       Checkpoint ID to restore
+``reg_clk``         in         1                    Register port clock, 100 MHz, asynchronous to ``clk``
+``reg_rst_n``       in         1      async         Register port reset, active low
+``reg_req``         in         1      ``reg_clk``   Request, held until ``reg_ack``
+``reg_write``       in         1      ``reg_clk``   1 for a write
+``reg_addr``        in         8      ``reg_clk``   Byte address
+``reg_wdata``       in         32     ``reg_clk``   Write data
+``reg_ack``         out        1      ``reg_clk``   One-cycle acknowledge
+``reg_rdata``       out        32     ``reg_clk``   Read data, valid while ``reg_ack`` is high
+``scan_en``         in         1      both          Scan shift enable, 0 in functional mode
+``scan_in``         in         16     both          Scan chain inputs
+``scan_out``        out        16     both          Scan chain outputs
+==================  =========  =====  ============  =============================================================
 
 Every output comes straight from a register. Every input except the clocks, resets and scan ports goes into a
 register near its pin, after at most one gate for the valid and ready handshakes.

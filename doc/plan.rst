@@ -181,7 +181,7 @@ Way selection per table
 
 A way of table *k* hits when it is not empty and its tag equals ``tag_k``. For each slot *s*, the table's hit for *s*
 is the lowest-numbered way that hits and whose slot field is *s*. Where two ways of one row hit for the same slot,
-the lower way wins. The rank of a count pair is |*t* - *n*|, from 0 to 7.
+the lower way wins. The rank of a count pair is the absolute difference of *t* and *n*, from 0 to 7.
 
 The victim way of a table is the lowest-numbered empty way of the row, or, when no way is empty, the
 lowest-numbered way of least rank.
@@ -195,14 +195,15 @@ Provider per slot
 For each slot, the provider is the tagged table with a hit for that slot whose rank is highest, and among equal
 ranks the one with the highest number (the longest history). When no tagged table hits, the provider is the base.
 
-================  ====================================  =================================
-Provider          Direction                             Confidence
-================  ====================================  =================================
-Tagged, *t* > *n*  taken                                rank 6 or 7 gives 3, rank 3 to 5
-Tagged, *t* < *n*  not taken                            gives 2, rank 1 or 2 gives 1,
-Tagged, *t* = *n*  the base counter's direction         rank 0 gives 0
-Base              the base counter's direction          1 for a counter of 0 or 3, else 0
-================  ====================================  =================================
+=====================  ==============================  ==========================================
+Provider               Direction                       Confidence
+=====================  ==============================  ==========================================
+Tagged, *t* > *n*      taken                           3 for rank 6 or 7, 2 for rank 3 to 5,
+                                                       1 for rank 1 or 2, 0 for rank 0
+Tagged, *t* < *n*      not taken                       as above
+Tagged, *t* = *n*      the base counter's direction    0 (rank 0)
+Base                   the base counter's direction    1 for a counter of 0 or 3, else 0
+=====================  ==============================  ==========================================
 
 Allocation candidates
 ~~~~~~~~~~~~~~~~~~~~~

@@ -36,6 +36,6 @@ synthesized netlist     A    routed           +34.3     0.0       +0.6      310 
 synthesized netlist     A    signed off (1)   +21.4     0.0       -9.7      90        18     --        route_signoff.rst
 synthesized netlist     A    final            +35.0     0.0       -1.7      13        0      16,652    route_signoff.rst
 synthesized netlist     A    final (fixes)    +37.2     0.0       +5.4      5         0      16,596    route_signoff.rst
-CI clean run, 2a70874    A    routed           +37.2     0.0       -9.0      5         0      --        route_signoff.rst
-CI clean run, 2a70874    B    routed           +21.6     0.0       -4.9      15        0      --        route_signoff.rst
+CI run, 2a70874         A    routed           +37.2     0.0       -9.0      5         0      --        route_signoff.rst
+CI run, 2a70874         B    routed           +21.6     0.0       -4.9      15        0      --        route_signoff.rst
 ======================  ===  ===============  ========  ========  ========  ========  =====  ========  ========================

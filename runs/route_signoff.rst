@@ -38,19 +38,19 @@ macro inputs whose nets met hold by a fraction of a picosecond. The channel coun
 
 The clock report of the routed revision A (``scripts/clock_report.tcl``, extracted wires):
 
-==================================  ========  ========  ========
-Figure                              SS        TT        FF
-==================================  ========  ========  ========
-``clk`` insertion, mean (ps)        317.3     224.1     171.7
-``clk`` skew (ps)                   35.1      24.8      19.9
-``reg_clk`` insertion (ps)          97.4      69.4      54.0
-Port registers, worst offset (ps)   14.6      8.3       7.3
-Macro lead over the earliest        -1.2,     -1.3,     -1.4,
-feeder, least, median, most (ps)    11.2,     8.6,      7.4,
-                                    31.2      20.0      14.8
-Macro clock pin slew, worst (ps)    34.0      24.1      19.1
-Register clock pin slew, worst (ps) 37.0      26.3      22.3
-==================================  ========  ========  ========
+===================================  ========  ========  ========
+Figure                               SS        TT        FF
+===================================  ========  ========  ========
+``clk`` insertion, mean (ps)         317.3     224.1     171.7
+``clk`` skew (ps)                    35.1      24.8      19.9
+``reg_clk`` insertion (ps)           97.4      69.4      54.0
+Port registers, worst offset (ps)    14.6      8.3       7.3
+Macro lead over the earliest         -1.2,     -1.3,     -1.4,
+feeder, least, median, most (ps)     11.2,     8.6,      7.4,
+                                     31.2      20.0      14.8
+Macro clock pin slew, worst (ps)     34.0      24.1      19.1
+Register clock pin slew, worst (ps)  37.0      26.3      22.3
+===================================  ========  ========  ========
 
 Routing
 -------
