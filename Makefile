@@ -228,6 +228,83 @@ endef
 
 $(foreach rev,$(REVS),$(eval $(call clock_report,$(rev))))
 
+# Hand-off views
+# Each corner's timing model is written in a session of its own, because with several corners
+# loaded the fast model takes the slow clock-to-output. The abstract corner's session also writes
+# the abstract, the netlists, the parasitics and the functional constraints, and a session of
+# its own writes the shift mode's constraints.
+VIEW_CORNERS := SS TT FF
+VIEW_ABSTRACT_CORNER := SS
+view_corner_name = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+view_base = $(BUILD)/$(1)/views/wadena_bpu_$(1)
+view_abstract_files = $(addprefix $(call view_base,$(1)),.lef .v _power.v .spef _func.sdc)
+view_files = $(foreach corner,$(VIEW_CORNERS),$(call view_base,$(1))_$(call view_corner_name,$(corner)).lib) \
+    $(call view_abstract_files,$(1)) $(call view_base,$(1))_shift.sdc $(call view_base,$(1)).gds \
+    $(call view_base,$(1))_pins.csv
+
+# Run one views session
+# $(1) revision, $(2) corner, $(3) mode, $(4) whether it writes the abstract, $(5) whether it writes the
+# constraints, $(6) the file that must come out of it
+define view_session
+	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
+	@echo "views: $(3) mode at $(2) for revision $(1)"
+	@REV=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_INPUT=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/final.spef \
+	    NETLIST_FINAL=$(BUILD)/$(1)/final.v SDC_MODE=constraints/wadena_bpu_$(3).sdc CORNER=$(2) VIEW_MODE=$(3) \
+	    VIEWS_DIR=$(BUILD)/$(1)/views VIEWS_ABSTRACT=$(4) VIEW_CONSTRAINTS=$(5) \
+	    $(PNR) flow/views.tcl > $(BUILD)/$(1)/logs/views_$(3)_$(2).log 2>&1 && test -s $(6) || \
+	    { tail -n 30 $(BUILD)/$(1)/logs/views_$(3)_$(2).log; echo "views: $(3) mode at $(2) for revision $(1) failed"; exit 1; }
+endef
+
+# Write one corner's views of one revision
+# $(1) revision, $(2) corner
+define view_corner
+$(call view_base,$(1))_$(call view_corner_name,$(2)).lib \
+        $(if $(filter $(2),$(VIEW_ABSTRACT_CORNER)),$(call view_abstract_files,$(1))) &: \
+        $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/floorplan.txt \
+        $(call stamps,flow/common.tcl flow/views.tcl $(SDC_FUNC))
+	$(call view_session,$(1),$(2),func,$(if $(filter $(2),$(VIEW_ABSTRACT_CORNER)),1,0),$(if $(filter $(2),$(VIEW_ABSTRACT_CORNER)),1,0),$(call view_base,$(1))_$(call view_corner_name,$(2)).lib)
+endef
+
+$(foreach rev,$(REVS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(rev),$(corner)))))
+
+# Write the shift mode's constraints of one revision
+define view_shift
+$(call view_base,$(1))_shift.sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
+        $(call stamps,flow/common.tcl flow/views.tcl $(SDC_SHIFT))
+	$(call view_session,$(1),$(VIEW_ABSTRACT_CORNER),shift,0,1,$(call view_base,$(1))_shift.sdc)
+endef
+
+$(foreach rev,$(REVS),$(eval $(call view_shift,$(rev))))
+
+# Copy the layout and list the pins, and see that every view holds something
+define views
+$(call view_base,$(1)).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $(BUILD)/$(1)/views
+	cp $$< $$@
+
+$(call view_base,$(1))_pins.csv: $(BUILD)/$(1)/final.def $(call stamps,scripts/pin_list.py)
+	@mkdir -p $(BUILD)/$(1)/views
+	@$(PYTHON) scripts/pin_list.py --def $(BUILD)/$(1)/final.def --notch-standoff $(FLOOR_NOTCH_PIN_STANDOFF) \
+	    --output $$@
+
+views-$(1): $(call view_files,$(1))
+	@empty=0; for file in $$^; do \
+	    if test -s $$$$file; then echo "views: $$$$(stat -c %s $$$$file) bytes in $$$$file"; \
+	    else echo "views: FAIL $$$$file is missing or empty"; empty=1; fi; \
+	done; exit $$$$empty
+endef
+
+$(foreach rev,$(REVS),$(eval $(call views,$(rev))))
+
+# Show the pin list failing on broken copies of revision A
+pin-list-bad: $(BUILD)/a/final.odb
+	$(PYTHON) tests/cases/bad_pins.py --def $(BUILD)/a/final.def --notch-standoff $(FLOOR_NOTCH_PIN_STANDOFF) \
+	    --out $(BUILD)/flow/bad_pins
+
+.PHONY: views pin-list-bad $(foreach rev,$(REVS),views-$(rev))
+
+views: $(foreach rev,$(REVS),views-$(rev))
+
 .PHONY: floorplan place tree early picture congestion ir check-floorplan check-floorplan-bad utilization
 .PHONY: $(foreach rev,$(REVS),floorplan-$(rev) place-$(rev) early-$(rev) picture-$(rev) congestion-$(rev) ir-$(rev) tree-$(rev))
 .PHONY: $(foreach rev,$(REVS),route-$(rev) final-$(rev)) route final
