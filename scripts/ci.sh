@@ -32,8 +32,8 @@ step() {
     grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF ' "$log" || true
 }
 
-# Function: design, testbench and mutants
-step function signoff run signoff/wadena_bpu_a.toml --only lock,design,bench,mutants --out build/ci/function
+# Function: design, testbench, coverage and mutants
+step function signoff run signoff/wadena_bpu_a.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
 # Flow at full size through placement, both revisions
 step synth make synth
@@ -43,18 +43,22 @@ step check_floorplan_fails_on_bad_input make check-floorplan-bad
 step early_a signoff run signoff/wadena_bpu_a.toml --early build/a/5_place.def --out build/ci/early_a
 step early_b signoff run signoff/wadena_bpu_b.toml --early build/b/5_place.def --out build/ci/early_b
 
-# Flow through detailed routing, both revisions, and the routed checks
-step route make route
-step check_routed make ROUTED=7_route check-routed
-step check_results make ROUTED=7_route check-results
-step check_slvt make ROUTED=7_route check-slvt
-OPEN_KEY=check_macro_hold step check_macro_hold make ROUTED=7_route check-macro-hold
-step check_pins make ROUTED=7_route check-pins
-step check_routed_fails_on_bad_input make ROUTED=7_route check-routed-bad
+# Flow through detailed routing, the ECO and the GDS, both revisions, and the routed checks
+step route make final
+step check_routed make ROUTED=final check-routed
+step check_results make ROUTED=final check-results
+step check_slvt make ROUTED=final check-slvt
+OPEN_KEY=check_macro_hold step check_macro_hold make ROUTED=final check-macro-hold
+step check_pins make ROUTED=final check-pins
+step check_routed_fails_on_bad_input make ROUTED=final check-routed-bad
 
-# Equivalence of the routed netlists, the four-state run and the scan shift, and their bad inputs
-step checks make CHECK_STAGE=7_route checks
-step checks_fail_on_bad_inputs make CHECK_STAGE=7_route checks-bad
+# Hand-off views of both revisions, and the pin list's bad input
+step views make views
+step pin_list_fails_on_bad_input make pin-list-bad
+
+# Equivalence of the final netlists, the four-state run and the scan shift, and their bad inputs
+step checks make CHECK_STAGE=final checks
+step checks_fail_on_bad_inputs make CHECK_STAGE=final checks-bad
 
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
