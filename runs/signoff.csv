@@ -1,0 +1,19 @@
+name,figure,value
+wadena_bpu_a,bench_blocks_per_cycle,1
+wadena_bpu_a,bench_cycles,4000
+wadena_bpu_a,bench_updates_per_cycle,1
+wadena_bpu_a,bench_workload_end_ns,3915.45
+wadena_bpu_a,bench_workload_start_ns,511.451
+wadena_bpu_a,cell_area_um2,6460.18
+wadena_bpu_a,core_area_um2,33229.1
+wadena_bpu_a,die_area_um2,34867.7
+wadena_bpu_a,excepted_endpoints,1096
+wadena_bpu_a,exceptions,18
+wadena_bpu_a,hold_slack_ns,0.001981
+wadena_bpu_a,max_delays_ns,0.851
+wadena_bpu_a,period_ns,0.851
+wadena_bpu_a,power_mw,244.293
+wadena_bpu_a,setup_slack_ns,0.025361
+wadena_bpu_a,synth_cells,39253
+wadena_bpu_a,timed_endpoints,32564
+wadena_bpu_a,wire_length_um,527168
