@@ -32,7 +32,7 @@ to 8.3 mV. Global routing now leaves 16 overflow markers rather than 5, and deta
 violation.
 
 Hold cells at the macro inputs. The macro clocks now lead their feeding registers by a target of 25 ps at FF,
-not 15 ps. The hold cells on macro inputs fell from 177 to 7, all on one table macro's write inputs. The tightest
+not 15 ps. The hold cells on macro inputs fell from 177 to 7, all on two write-address bits of the two macros of one table (``g_table[3]``). The tightest
 macro input setup slack at SS fell from 111.6 to 100.2 ps (``raddr_in``), and the block's worst setup path is the
 32-bit statistics counter at +20.6 ps on the flow's own extraction.
 
