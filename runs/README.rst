@@ -38,4 +38,11 @@ synthesized netlist     A    final            +35.0     0.0       -1.7      13  
 synthesized netlist     A    final (fixes)    +37.2     0.0       +5.4      5         0      16,596    route_signoff.rst
 CI run, 2a70874         A    routed           +37.2     0.0       -9.0      5         0      --        route_signoff.rst
 CI run, 2a70874         B    routed           +21.6     0.0       -4.9      15        0      --        route_signoff.rst
+commit 35d0fc0          A    final            +20.6     0.0       +3.1      16        0      16,314    signoff_a_run3.rst
+commit 35d0fc0          B    final            +20.1     0.0       +3.1      27        0      16,209    signoff_b_run1.rst
+commit 35d0fc0          A    signed off (3)   +25.4     0.0       +2.0      16        0      16,314    signoff_a_run3.rst
+commit 35d0fc0          B    signed off (1)   +28.2     0.0       +0.1      27        0      16,209    signoff_b_run1.rst
 ======================  ===  ===============  ========  ========  ========  ========  =====  ========  ========================
+
+The signed-off rows give sign-off's own figures: setup and hold at the worst corner and mode, on its own
+extraction. The final rows give the flow's figures from its own extraction at SS and FF.
