@@ -34,8 +34,8 @@ Global routing overflow markers    16               27
 =================================  ===============  ===============
 
 Hold in revision B is met by 0.075 ps at FF on an update input, whose path is one port buffer and a short wire to
-the input register. The flow's own extraction read 3.1 ps there, so the ECO's margin of 3 ps did not reach it. The
-margin is kept, because a change now would rebuild both revisions, and sign-off passes.
+the input register. The flow's own extraction read the worst hold at FF as +3.1 ps, above the ECO's margin of
+3 ps, so the ECO left it. The margin is kept, because sign-off passes and a change would rebuild both revisions.
 
 Not judged by this run: the project's own scan shift, four-state and equivalence runs on the final netlist, which CI
 runs. The mutants check passed at 28 of 30 and 19 of 20, with the same three survivors as revision A.
