@@ -194,6 +194,15 @@ $(BUILD)/$(1)/wadena_bpu_$(1).png: $(BUILD)/$(1)/5_place.odb scripts/picture.tcl
 	@echo "picture: $$@"
 
 picture-$(1): $(BUILD)/$(1)/wadena_bpu_$(1).png
+
+# Draw the final layout at the size that the README shows
+$(BUILD)/$(1)/wadena_bpu_$(1)_final.png: $(BUILD)/$(1)/final.odb scripts/picture.tcl
+	@REV=$(1) DEF=$(BUILD)/$(1)/final.def PICTURE=$$@ PICTURE_RESOLUTION=0.49 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init scripts/picture.tcl > $(BUILD)/$(1)/logs/picture_final.log 2>&1 || \
+	    { tail -n 30 $(BUILD)/$(1)/logs/picture_final.log; exit 1; }
+	@echo "picture: $$@"
+
+picture-final-$(1): $(BUILD)/$(1)/wadena_bpu_$(1)_final.png
 endef
 
 $(foreach rev,$(REVS),$(eval $(call stages,$(rev))))
@@ -305,14 +314,15 @@ pin-list-bad: $(BUILD)/a/final.odb
 
 views: $(foreach rev,$(REVS),views-$(rev))
 
-.PHONY: floorplan place tree early picture congestion ir check-floorplan check-floorplan-bad utilization
-.PHONY: $(foreach rev,$(REVS),floorplan-$(rev) place-$(rev) early-$(rev) picture-$(rev) congestion-$(rev) ir-$(rev) tree-$(rev))
+.PHONY: floorplan place tree early picture picture-final congestion ir check-floorplan check-floorplan-bad utilization
+.PHONY: $(foreach rev,$(REVS),floorplan-$(rev) place-$(rev) early-$(rev) picture-$(rev) picture-final-$(rev) congestion-$(rev) ir-$(rev) tree-$(rev))
 .PHONY: $(foreach rev,$(REVS),route-$(rev) final-$(rev)) route final
 
 floorplan: $(foreach rev,$(REVS),floorplan-$(rev))
 place: $(foreach rev,$(REVS),place-$(rev))
 early: $(foreach rev,$(REVS),early-$(rev))
 picture: $(foreach rev,$(REVS),picture-$(rev))
+picture-final: $(foreach rev,$(REVS),picture-final-$(rev))
 congestion: $(foreach rev,$(REVS),congestion-$(rev))
 ir: $(foreach rev,$(REVS),ir-$(rev))
 tree: $(foreach rev,$(REVS),tree-$(rev))

@@ -22,5 +22,6 @@ foreach {control value} {
 } {
     lappend options -display_option [list $control $value]
 }
-save_image -resolution 0.25 {*}$options $::env(PICTURE)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$options $::env(PICTURE)
 puts "picture: $::env(PICTURE)"
