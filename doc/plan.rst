@@ -448,6 +448,293 @@ is a scan flip-flop after synthesis. The ``clk`` flip-flops form 15 chains and t
 ``scan_in[15:0]`` and ``scan_out[15:0]``, stitched by location after global placement. ASAP7's scan flip-flop has
 only an inverted output, so chains invert.
 
+RTL freeze
+----------
+
+The RTL is frozen. Both revisions are built from the netlist that synthesis makes from it, and both passed sign-off
+on the final layouts of commit 35d0fc0. From then on an RTL change needs a reason from a report, a review or a
+failing test. The outlines are these.
+
+==========  ========================  ====================  ===============
+Revision    Die (width x height)      Notch                 Die area
+==========  ========================  ====================  ===============
+A           235.656 x 147.960 um      78.624 x 36.990 um    31,959.360 um2
+B           218.376 x 147.960 um      78.624 x 36.990 um    29,402.611 um2
+==========  ========================  ====================  ===============
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The block is a rectangle of about 1.6 to 1 with a notch in its north-east corner, a third of the width wide and a
+quarter of the height deep, which holds the fetch unit's micro-BTB. A full-height strip along the west edge holds no
+macro or halo, and revision B is revision A without that strip. Both revisions share one coordinate frame with its
+origin at revision A's south-west corner. Revision B's die therefore starts at the strip's east edge, and every
+north, south, east and notch pin has the same coordinates in both.
+
+================================  ======================  ======================
+Figure                            Revision A              Revision B
+================================  ======================  ======================
+West edge                         x = 0                   x = 17.280 um
+Die width and height              235.656 x 147.960 um    218.376 x 147.960 um
+Aspect ratio                      1.593 to 1              1.476 to 1
+Notch                             78.624 x 36.990 um      78.624 x 36.990 um
+Die area                          31,959.360 um2          29,402.611 um2
+Core margin                       2.16 um                 2.16 um
+Core on the notched outline       30,320.8 um2            27,838.7 um2
+Utilization target                60%                     65%
+Utilization after placement       53.43%                  58.42%
+Utilization of the final layout   54.60%                  58.99%
+================================  ======================  ======================
+
+The strip is 17.280 um wide and 2,556.749 um2 in area, which is exactly 8% of revision A's die area. The core is
+the die inset by the margin on every edge, the notch's two edges included. Utilization counts cells, taps and macros
+over that core. The placed and final figures are those of the layouts of commit 35d0fc0.
+
+Sizing
+~~~~~~
+
+The strip fixes the width. It is a whole multiple of 8.64 um, the least common multiple of the 0.054 um site and of
+the track pitches of the vertical layers M1, M3, M5, M7 and M9, so both revisions keep one site and track grid.
+With a notch of width *N* and height *H*/4, the die area is *W* x *H* - *N* x *H*/4, and a strip of width *s* is 8%
+of it when *W* - *N*/4 = *s*/0.08, whatever the height. The height then comes from revision B's utilization, and
+it is never less than the macro stack or the width over the aspect cap.
+
+=================================  ==========================================================  ================
+Step                               Rule                                                        Value
+=================================  ==========================================================  ================
+Strip *s*                          two units of 8.64 um                                        17.280 um
+*W* - *N*/4                        *s*/0.08                                                    216.000 um
+Notch width *N*                    4/11 of 216 um, rounded to four sites                       78.624 um
+Width *W*                          216 um + *N*/4                                              235.656 um
+Area to place                      5,770.8 um2 of cells at their scan size, times 1.06 for     15,970.7 um2
+                                   the cells that repair and the clock tree add, plus
+                                   9,853.7 um2 of macros
+Core needed in revision B          area to place / (0.65 - 0.0045 for the taps)                24,741.7 um2
+Height for that core               in steps of four rows (1.08 um)                             132.84 um
+Height of the macro stack          margin, south band, two tile rows, row gap, checkpoint      146.55 um
+                                   pair with its halos, north band, margin
+Height at the aspect cap           *W*/1.6                                                     147.285 um
+Height *H*                         the largest of the three, rounded up to four rows           147.960 um
+Notch height                       *H*/4                                                       36.990 um
+=================================  ==========================================================  ================
+
+The cell and macro areas are those of the synthesized netlist at 11 tables. At that size the aspect cap sets the
+height, so revision B stays below its 65%.
+
+Table tiles
+~~~~~~~~~~~
+
+The table macros stand in two rows along the south edge as ``TAGGED_TABLES`` + 1 tiles, one for each tagged table
+and one for the base table, so the grid follows the parameter. The upper row takes half the tiles, rounded up. It is
+nearest the selection and holds the base tile at its east end with the longest histories west of it. At 11 tables
+it holds T7 to T11 from west to east, then the base, and the lower row holds T1 to T6.
+
+A tile is one table's two ``fakeregfile_128x64`` macros (8.36 x 33.6 um each). The west macro is mirrored (MY) and
+the east one is placed in R0, so both pin edges face a 10.152 um channel between them that holds the table's way
+match and write logic. The channel gives each pin of both macros (210 a macro) 0.8 um2 of cells at 60% density. Each
+table macro has a 1.08 um halo. The tiles of a row are spread evenly across revision B's core, at the same places in
+both revisions, 10.564 um apart at 11 tables. A macro is lowered until its pins lie on their M4 tracks, then moved
+east by whole sites until no M5 track crosses its pins, so the router reaches each pin along its own track.
+
+Checkpoint pair
+~~~~~~~~~~~~~~~
+
+The two ``fakeram7_64x256`` macros (33.25 x 46.8 um each) stand side by side in the north-west, flush with revision
+B's west core edge and below the north band. The west one is mirrored (MY) and the east one is placed in R0, so both
+pin edges face one 17.928 um channel, which opens south toward the history logic and north toward the request
+pins. Each checkpoint macro has a 2.16 um halo, twice a table macro's, because its 521 pins are denser. A blockage
+keeps the extra pin room at the channel free of cells. The redirect pins sit on the west edge at the pair's middle
+height.
+
+Bands
+~~~~~
+
+============  ========  =======================================================================================
+Band          Height    Use
+============  ========  =======================================================================================
+South band    5.4 um    Update input registers, between the core's south edge and the lower tile row
+Row gap       12.96 um  Update logic between the tile rows, and every tile's update writes along the row
+North band    5.4 um    Request registers, between the checkpoint pair and the north edge
+============  ========  =======================================================================================
+
+Timing-driven global placement places the rest of the logic. In revision A it holds the strip to 20% density, so
+that the strip takes the redirect registers beside their pins and the rest goes east, as in revision B.
+
+The notch holds no cell, pin or wire of the block. A placement blockage covers it with the core margin, and every
+routing layer has an obstruction over it that stands 0.06 um off its edges.
+
+Pins
+~~~~
+
+Every pin is 0.168 um long and lies on a track of its layer. Pins on the north and south edges and on the notch's
+south edge are on M5. Pins on the east and west edges and on the notch's west edge are on M4. The notch pins stand
+0.072 um inside their edges, because the router reads the notch as an obstruction. The pins of each group are
+spread evenly along the span in the table, from its first end to its second, in the order that the table lists
+the ports and with each bus from bit 0.
+
+=====================  =================================================  =====  ==================================
+Edge                   Ports                                              Pins   Span
+=====================  =================================================  =====  ==================================
+North, west part       ``req_valid``, ``req_ready``, ``req_addr``         50     x = 39.150 to 78.444 um
+North, east part       ``rsp_valid``, ``rsp_taken``, ``rsp_conf``,        121    x = 87.084 to 154.872 um
+                       ``rsp_token``, the first 121 of their 313 pins
+Notch, west edge       The next 59 response pins                          59     x = 157.032 um,
+                                                                                 y = 145.800 to 113.130 um
+Notch, south edge      The last 133 response pins                         133    y = 110.970 um,
+                                                                                 x = 159.192 to 233.496 um
+South                  ``upd_valid``, ``upd_ready``, ``upd_addr``,        362    x = 39.150 to 122.148 um and
+                       ``upd_branch``, ``upd_taken``,                            135.108 to 233.496 um
+                       ``upd_mispredict``, ``upd_token``
+South                  ``clk``, then ``rst_n`` east of it                 2      Middle of revision B's south edge
+                                                                                 (x = 126.468 um)
+West                   ``rdr_valid``, ``rdr_id``                          7      0.96 um apart from north to south,
+                                                                                 centred on the checkpoint pair's
+                                                                                 middle height
+East, lower third      ``scan_en``, ``scan_in``, ``scan_out``             33     y = 4.320 to 37.710 um
+East                   ``reg_rst_n``, ``reg_req``, ``reg_write``,         43     y = 42.030 to 73.260 um
+                       ``reg_addr``, ``reg_wdata``
+East                   ``reg_clk``                                        1      y = 73.260 to 77.580 um
+East, below the notch  ``reg_ack``, ``reg_rdata``                         33     y = 77.580 to 108.810 um
+=====================  =================================================  =====  ==================================
+
+The westmost tenth of the north and south edges is measured on revision B, whose edges are shorter and start
+further east. A tenth of revision B's width is 21.838 um, so no north or south pin lies west of x = 39.118 um in
+either revision. The spans above start at the next site east of that line. The west pins keep their order and
+heights in revision B, on its west edge at x = 17.280 um.
+
+Layers
+~~~~~~
+
+=====  ================================================================================================
+Layer  Use
+=====  ================================================================================================
+M1     Cell pins and supply rails
+M2     Signals and supply rails
+M3     Signals
+M4     Signals and clocks, macro pins, pins on the east, west and notch west edges
+M5     Signals and clocks, pins on the north, south and notch south edges, macro supply straps
+M6     Signals and clocks, the only horizontal layer over the macros
+M7     Signals and clocks
+M8     Power grid
+M9     Power grid and the block's supply pins
+=====  ================================================================================================
+
+Signals route on M2 to M7 and clocks on M4 to M7. No signal wire or pin lies above M7.
+
+Power grid
+----------
+
+The grid has supply rails on M1 and M2 along every row and a mesh of M8 and M9 straps above them, joined by via
+stacks. Each macro has a grid of its own that takes its M4 supply pins up to M9. The M9 straps are the block's
+supply pins, and the chip's grid feeds the block through them.
+
+==================  =====  ===========  ===========  ==============================================================
+Shapes              Layer  Width (um)   Pitch (um)   Place
+==================  =====  ===========  ===========  ==============================================================
+Rails               M1,    0.018        0.54         One on each row boundary, VSS on the core's south edge
+                    M2
+Core straps         M9     0.8          4.32         Core height up to the notch, the first VDD strap 0.54 um
+                                                     east of the core's west edge, each VSS strap 2.16 um east
+                                                     of a VDD strap
+Core straps         M8     0.32         8.64         On rails of their own supply, the first VDD strap 1.35 um
+                                                     and the first VSS strap 5.40 um above the core's south edge,
+                                                     stopping 1.5 um short of each macro
+Macro straps        M5     0.12         2.16         Over each macro's M4 supply pins
+Macro straps        M8     0.4          2.16         Across each macro
+==================  =====  ===========  ===========  ==============================================================
+
+Each pitch is that of one supply, and the straps of the two supplies alternate. The strip is four M9 pitches wide,
+so the M9 straps have the same x coordinates in both revisions.
+
+The rails climb to M9 through stacks of one cut on each level from M2 to M9, wherever an M9 strap crosses a rail of
+its own supply. A single cut keeps each stack to about one track on every signal layer. The core M8 straps lie on
+rails of their own supply, so the same stacks join them to M9 at every crossing. On a macro, single-cut stacks join
+the M5 and M8 straps where they cross, and via arrays at a cut pitch of 0.114 um join the macro's M8 straps to the
+M9 straps. The macro grid has a halo of one site, so the rail stacks beside the macro stay in place.
+
+A table macro's current climbs to M8 only through the stacks at the crossings of its M5 and M8 straps. The macro
+M8 straps are therefore 2.16 um apart. At 4.32 um the 32 stacks that each supply had on a table macro caused 10 of
+the 14.5 mV of the worst drop in the run record Second sign-off run of revision A.
+
+The feed points are the chip grid's connections onto the M9 straps, so their pitch is the M9 pitch, 4.32 um for
+each supply. The static drop must stay within 2% of the supply on each rail, with 2.5 mW added for each macro and
+the block fed over its M9 straps. The third sign-off run of revision A measured 1.19% on VDD and 1.10% on VSS,
+both at a table macro of the south-west tile.
+
+Clock tree
+----------
+
+Core and port trees
+~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at its pin in the middle of revision B's south edge, so its trunk is central to the tile rows in both
+revisions. ``reg_clk`` enters at its east pin, and its tree stays near the east edge, where the register port's
+flip-flops stand. Clock tree synthesis builds both trees from the buffers ``BUFx4``, ``BUFx6f``, ``BUFx8`` and
+``BUFx12f`` (all ``_ASAP7_75t_R``), with a ``BUFx12f`` at the root and a skew target of 25 ps.
+
+The port budgets count from the mean clock arrival at the registers, and the constraints read that arrival from the
+built tree. Every register at a port must therefore stand near the mean arrival.
+
+Macro clocks
+~~~~~~~~~~~~
+
+The 50 macro clock pins (``rclk`` and ``wclk`` of every table macro, ``clk`` of each checkpoint macro) each have a
+leaf buffer of their own. A macro clock pin takes 25 fF, and a shared leaf would exceed the 60 ps clock slew limit.
+
+Every macro input needs 50 ps of hold, and about 2,500 nets end at macro inputs. The macros are therefore clocked
+early, so that these nets need no hold buffers. Each macro clock pin leads the earliest register that feeds the
+inputs it captures, with a target of 25 ps at the fast corner, where hold binds. P1's address path absorbs the lead,
+and the macro read in P2 gains it. For each pin the tree stage tries its own leaf as a ``BUFx12f`` or a ``BUFx6f``,
+and the leaf hung one or two levels up the tree through no buffer, a ``BUFx2``, a ``BUFx6f`` or two ``BUFx2``. It
+keeps the option whose lead is nearest the target. Each choice moves the arrival at the registers near it, so the
+choice is made twice over all pins. Hold repair then pads only the ends that still miss.
+
+Measured tree
+~~~~~~~~~~~~~
+
+The clock reports of the final layouts of commit 35d0fc0, on extracted wires:
+
+====================================  ==============  ==============  ==============
+Figure                                SS              TT              FF
+====================================  ==============  ==============  ==============
+``clk`` insertion, mean (ps)          310.1 / 290.3   218.0 / 203.1   166.3 / 154.9
+``clk`` skew, most less least (ps)    49.6 / 39.7     36.4 / 30.7     28.6 / 26.5
+``reg_clk`` insertion, mean (ps)      95.4 / 100.5    68.0 / 71.6     52.9 / 55.6
+Port registers, worst offset from     18.5 / 18.2     10.5 / 13.2     12.0 / 11.4
+the mean (ps)
+Macro clock pin slew, worst (ps)      34.0 / 34.3     23.8 / 24.3     18.7 / 19.4
+Register clock pin slew, worst (ps)   47.0 / 45.2     34.9 / 31.2     29.0 / 26.5
+Macro lead, least (ps)                14.2 / 21.2     11.7 / 16.8     8.7 / 10.8
+Macro lead, median (ps)               33.3 / 36.7     23.7 / 25.7     16.6 / 19.5
+====================================  ==============  ==============  ==============
+
+Each cell gives revision A, then revision B. With a lead target of 15 ps at the fast corner, the leads of revision
+A spread from -12.8 to 22.3 ps at FF and 177 hold cells stood on macro inputs. At 25 ps revision A has 7 and
+revision B none.
+
+Scan chains
+~~~~~~~~~~~
+
+The chains are stitched by location after global placement. The flip-flops of each clock are sorted from south to
+north and cut into bands of equal count, one for each chain. A chain runs west along the lower half of its band and
+back east along the upper half, column by column in 4.32 um columns, so both of its ends lie near the scan ports on
+the east edge. No chain ends on a synchronizer's flip-flop, so that no scan output samples an asynchronous input. No
+chain ends on a flip-flop that drives a port either, so a scan output never shares a net with a functional output.
+
+========  ===========  =====================  ==================
+Chains    Clock        Ports                  Flip-flops
+========  ===========  =====================  ==================
+0 to 14   ``clk``      ``scan_in[14:0]``,     395 or 396 each
+                       ``scan_out[14:0]``
+15        ``reg_clk``  ``scan_in[15]``,       79
+                       ``scan_out[15]``
+========  ===========  =====================  ==================
+
+At 11 tables the netlist has 5,936 ``clk`` flip-flops and 79 ``reg_clk`` flip-flops. The ports of chain 15 are timed
+on ``reg_clk`` in both modes.
 Implementation
 --------------
 
