@@ -23,11 +23,13 @@ First review
      - A macro clocked later than its launching registers makes hold worse. At 50 ps of lateness each of about
        2,500 macro input nets needs about five hold buffers, and a 25 fF macro clock pin on a shared leaf gives
        about 105 ps of clock slew against the 60 ps limit.
-     - The macros are clocked about 15 ps early at FF (25 ps at SS), and each macro has its own clock buffer.
+     - The macros are clocked about 25 ps early at FF, and each macro has its own clock buffer. A first target of
+       15 ps left the leads between -13 and 22 ps and 177 hold cells on macro inputs.
      - Post-tree hold at every macro input at FF, the hold cells in the tile channels and the clock slew at the
-       macro pins, in the clock tree stage and the clock report. On routed revision A the macros lead their earliest
-       feeding register by a median of 11.1 ps at FF, the worst macro clock slew is 34.0 ps at SS, and 177 hold
-       cells remain on macro inputs, 14 of them from the tree. Open.
+       macro pins, in the clock tree stage, the clock report and the project's macro hold check. In the final
+       layouts of commit 35d0fc0 the macros lead their earliest feeding register by at least 8.7 ps (A) and 10.8 ps
+       (B) at FF, the worst macro clock slew is 34.3 ps at SS, and sign-off's clock checks pass. Revision B has no
+       hold cell on a macro input, and revision A has 7, on two write-address bits of one table. Open for A.
    * - 2
      - high
      - Revision B's die starting at x = 16.94 um shifts the M3, M5 and M7 tracks by 16, 4 and 20 nm, so about 700
@@ -35,7 +37,8 @@ First review
      - The west strip is a whole multiple of 8.64 um, which is a multiple of the site and of every vertical pitch,
        and the outline is chosen so that the strip is exactly 8% of the base area.
      - The floorplan check compares every kept pin between the revisions and tests it against B's tracks, on the
-       placed and on the routed layouts. Routing of B is part of CI.
+       placed and on the routed layouts. Routing of B is part of CI, and its final layout has no router violation in
+       sign-off's routing check.
    * - 3
      - high
      - A register behind a closed clock gate sees no edge during a synchronous reset and keeps its power-up value,
@@ -44,18 +47,21 @@ First review
        covers the synchronizer, the gate's latch and one edge.
      - The testbench's reset runs from a random start state, the four-state check that no control output is
        unknown after reset, and the testbench on the synthesized netlist from three random starts and from all
-       ones, which passes. Gate-level runs on the final netlist wait for the next whole sign-off run.
+       ones, which passes. The same runs pass on the final netlists of both revisions in their sign-off runs.
    * - 4
      - high
      - North and south pins legal in revision A fall inside revision B's westmost tenth, so about 27 update pins
        break the rule in B or move and fail the pin comparison.
      - The keep-out is measured on revision B and applied to both revisions.
-     - The floorplan check applies B's bounds to the pins of both revisions.
+     - The floorplan check applies B's bounds to the pins of both revisions, on the placed layouts in CI and on the
+       final layouts.
    * - 5
      - medium
      - Sizing revision A at 60% gives revision B 65.2%, above its 65%.
      - The outline is sized from revision B at no more than 65%, which puts A at about 59.8%.
-     - The utilization figure on the notched outline for both placed revisions, in the floorplan check.
+     - The utilization figure on the notched outline for both placed revisions, in the floorplan check. The final
+       layouts reach 54.60% (A) and 58.99% (B), under both targets, because the outline is set by the strip and
+       the aspect cap.
    * - 6
      - medium
      - With a single allocation candidate above every provider in the block, a block whose slot 0 is held by the
@@ -100,8 +106,9 @@ First review
      - The checkpoint pair cannot face both pin edges east within the north band.
      - Superseded by case 3 of the second review. The pair stands side by side, mirrored, with both pin edges facing
        one vertical channel toward the history logic.
-     - The floorplan check of macro orientation, and global routing, which leaves no overflow marker around the
-       pair in revision A.
+     - The floorplan check of macro orientation, and global routing, which leaves no overflow marker north-west of
+       x = 100 um and y = 95 um, around the pair, in either revision (commit 35d0fc0: 16 markers in A and 27 in B,
+       none of them near the pair).
 
 Second review
 -------------
