@@ -397,6 +397,8 @@ check-routed-bad: $(BUILD)/a/$(ROUTED).odb
 	    --def $(BUILD)/a/$(ROUTED).def --out build/flow/bad_routed
 
 # Rebuild both revisions to GDS, run the sign-off on each, one at a time, and the own checks
+# The checks cover equivalence, the four-state run and the scan shift of the final netlists.
 signoff:
 	$(MAKE) final
-	$(MAKE) -k signoff-a signoff-b check-pins check-slvt check-macro-hold check-routed check-results
+	$(MAKE) -k signoff-a signoff-b check-pins check-slvt check-macro-hold check-routed check-results \
+	    checks views
