@@ -42,6 +42,10 @@ commit 35d0fc0          A    final            +20.6     0.0       +3.1      16  
 commit 35d0fc0          B    final            +20.1     0.0       +3.1      27        0      16,209    signoff_b_run1.rst
 commit 35d0fc0          A    signed off (3)   +25.4     0.0       +2.0      16        0      16,314    signoff_a_run3.rst
 commit 35d0fc0          B    signed off (1)   +28.2     0.0       +0.1      27        0      16,209    signoff_b_run1.rst
+commit fe69e0a          A    final            +20.6     0.0       +5.1      20        0      16,353    signoff_fe69e0a.rst
+commit fe69e0a          B    final            +25.8     0.0       +5.4      26        0      16,316    signoff_fe69e0a.rst
+commit fe69e0a          A    signed off (4)   +31.3     0.0       +4.8      20        0      16,353    signoff_fe69e0a.rst
+commit fe69e0a          B    signed off (2)   +34.3     0.0       +4.0      26        0      16,316    signoff_fe69e0a.rst
 ======================  ===  ===============  ========  ========  ========  ========  =====  ========  ========================
 
 The signed-off rows give sign-off's own figures: setup and hold at the worst corner and mode, on its own
