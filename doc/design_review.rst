@@ -27,9 +27,9 @@ First review
        15 ps left the leads between -13 and 22 ps and 177 hold cells on macro inputs.
      - Post-tree hold at every macro input at FF, the hold cells in the tile channels and the clock slew at the
        macro pins, in the clock tree stage, the clock report and the project's macro hold check. In the final
-       layouts of commit 35d0fc0 the macros lead their earliest feeding register by at least 8.7 ps (A) and 10.8 ps
-       (B) at FF, the worst macro clock slew is 34.3 ps at SS, and sign-off's clock checks pass. Revision B has no
-       hold cell on a macro input, and revision A has 7, on two write-address bits of one table. Open for A.
+       layouts of commit fe69e0a no macro input misses hold after the tree, the macros lead their earliest feeding
+       register by at least 16.5 ps (A) and 16.2 ps (B) at FF, the worst macro clock slew is 33.2 ps at SS, and
+       neither revision has a hold cell on a macro input. Both pass sign-off's clock checks.
    * - 2
      - high
      - Revision B's die starting at x = 16.94 um shifts the M3, M5 and M7 tracks by 16, 4 and 20 nm, so about 700
@@ -60,7 +60,7 @@ First review
      - Sizing revision A at 60% gives revision B 65.2%, above its 65%.
      - The outline is sized from revision B at no more than 65%, which puts A at about 59.8%.
      - The utilization figure on the notched outline for both placed revisions, in the floorplan check. The final
-       layouts reach 54.60% (A) and 58.99% (B), under both targets, because the outline is set by the strip and
+       layouts reach 54.73% (A) and 59.38% (B), under both targets, because the outline is set by the strip and
        the aspect cap.
    * - 6
      - medium
@@ -107,7 +107,7 @@ First review
      - Superseded by case 3 of the second review. The pair stands side by side, mirrored, with both pin edges facing
        one vertical channel toward the history logic.
      - The floorplan check of macro orientation, and global routing, which leaves no overflow marker north-west of
-       x = 100 um and y = 95 um, around the pair, in either revision (commit 35d0fc0: 16 markers in A and 27 in B,
+       x = 100 um and y = 95 um, around the pair, in either revision (commit fe69e0a: 20 markers in A and 26 in B,
        none of them near the pair).
 
 Second review

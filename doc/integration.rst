@@ -43,7 +43,7 @@ sign-off installation. The written constraints name the reference register of ea
 read them without it. The LEF's size is the bounding box. Its obstructions cover the notched outline only, so
 that the micro-BTB can be placed in the notch with the overlap of the two bounding boxes allowed.
 
-Both revisions passed sign-off on the final layouts of commit 35d0fc0. The project's README lists what its own
+Both revisions passed sign-off on the final layouts of commit fe69e0a. The project's README lists what its own
 checks leave open, in its section Status.
 
 Supply
@@ -55,9 +55,9 @@ connects onto the straps. The straps have the same x coordinates in both revisio
 
 The specification's limit of 2% static drop on each rail covers the whole path from the chip's supply to the cells,
 so the drop of your grid up to the M9 straps and the block's own drop from them add up. The sign-off runs of commit
-35d0fc0 measured 1.19% on VDD and 1.10% on VSS inside either revision, fed over its M9 straps, with 2.5 mW added for
-each macro. Your grid's share is therefore 0.81% of the supply at the block's straps. The figures rest on the
-macros' Liberty power, so they are estimates.
+fe69e0a measured 1.19% on VDD in both revisions and 1.17% (A) and 1.31% (B) on VSS, fed over the M9 straps, with
+2.5 mW added for each macro. Your grid's share is therefore 0.69% of the supply at the block's straps. The figures
+rest on the macros' Liberty power, so they are estimates.
 
 Clocks and resets
 -----------------
@@ -77,17 +77,17 @@ Response outputs, ``req_ready``              425 ps
 Register port, both ways                     4 ns
 ===========================================  ==========================
 
-On extracted wires, the mean insertion delay of ``clk`` in the final layouts of commit 35d0fc0 is as follows. Each
+On extracted wires, the mean insertion delays in the final layouts of commit fe69e0a are as follows. Each
 revision's tree is built afresh, so their figures differ.
 
-============  ==================  ==================  ==================
-Revision      SS                  TT                  FF
-============  ==================  ==================  ==================
-A, ``clk``    310.1 ps            218.0 ps            166.3 ps
-B, ``clk``    290.3 ps            203.1 ps            154.9 ps
-A, reg_clk    95.4 ps             68.0 ps             52.9 ps
-B, reg_clk    100.5 ps            71.6 ps             55.6 ps
-============  ==================  ==================  ==================
+================  ==================  ==================  ==================
+Revision, clock   SS                  TT                  FF
+================  ==================  ==================  ==================
+A, ``clk``        312.1 ps            219.4 ps            167.4 ps
+B, ``clk``        294.9 ps            205.7 ps            156.4 ps
+A, ``reg_clk``    95.4 ps             68.0 ps             52.8 ps
+B, ``reg_clk``    100.2 ps            71.4 ps             55.5 ps
+================  ==================  ==================  ==================
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low, and each enters a two-flop synchronizer in its own
 domain. At power-up assert both, and keep ``rst_n`` low until ``reg_rst_n`` has been low for 4 ``reg_clk`` cycles

@@ -452,7 +452,7 @@ RTL freeze
 ----------
 
 The RTL is frozen. Both revisions are built from the netlist that synthesis makes from it, and both passed sign-off
-on the final layouts of commit 35d0fc0. From then on an RTL change needs a reason from a report, a review or a
+on the final layouts of commits 35d0fc0 and fe69e0a. From then on an RTL change needs a reason from a report, a review or a
 failing test. The outlines are these.
 
 ==========  ========================  ====================  ===============
@@ -486,12 +486,12 @@ Core margin                       2.16 um                 2.16 um
 Core on the notched outline       30,320.8 um2            27,838.7 um2
 Utilization target                60%                     65%
 Utilization after placement       53.43%                  58.42%
-Utilization of the final layout   54.60%                  58.99%
+Utilization of the final layout   54.73%                  59.38%
 ================================  ======================  ======================
 
 The strip is 17.280 um wide and 2,556.749 um2 in area, which is exactly 8% of revision A's die area. The core is
 the die inset by the margin on every edge, the notch's two edges included. Utilization counts cells, taps and macros
-over that core. The placed and final figures are those of the layouts of commit 35d0fc0.
+over that core. The placed and final figures are those of the layouts of commit fe69e0a.
 
 Sizing
 ~~~~~~
@@ -661,8 +661,8 @@ the 14.5 mV of the worst drop in the run record Second sign-off run of revision 
 
 The feed points are the chip grid's connections onto the M9 straps, so their pitch is the M9 pitch, 4.32 um for
 each supply. The static drop must stay within 2% of the supply on each rail, with 2.5 mW added for each macro and
-the block fed over its M9 straps. The third sign-off run of revision A measured 1.19% on VDD and 1.10% on VSS,
-both at a table macro of the south-west tile.
+the block fed over its M9 straps. The sign-off runs of commit fe69e0a measured 1.19% on VDD in both revisions,
+at a table macro of the south-west tile, and 1.17% (A) and 1.31% (B) on VSS, at a leaf clock buffer at x = 66.96 um.
 
 Clock tree
 ----------
@@ -688,32 +688,33 @@ Every macro input needs 50 ps of hold, and about 2,500 nets end at macro inputs.
 early, so that these nets need no hold buffers. Each macro clock pin leads the earliest register that feeds the
 inputs it captures, with a target of 25 ps at the fast corner, where hold binds. P1's address path absorbs the lead,
 and the macro read in P2 gains it. For each pin the tree stage tries its own leaf as a ``BUFx12f`` or a ``BUFx6f``,
-and the leaf hung one or two levels up the tree through no buffer, a ``BUFx2``, a ``BUFx6f`` or two ``BUFx2``. It
+and the leaf hung one, two or three levels up the tree through no buffer, a ``BUFx2``, a ``BUFx6f`` or two ``BUFx2``. It
 keeps the option whose lead is nearest the target. Each choice moves the arrival at the registers near it, so the
 choice is made twice over all pins. Hold repair then pads only the ends that still miss.
 
 Measured tree
 ~~~~~~~~~~~~~
 
-The clock reports of the final layouts of commit 35d0fc0, on extracted wires:
+The clock reports of the final layouts of commit fe69e0a, on extracted wires:
 
 ====================================  ==============  ==============  ==============
 Figure                                SS              TT              FF
 ====================================  ==============  ==============  ==============
-``clk`` insertion, mean (ps)          310.1 / 290.3   218.0 / 203.1   166.3 / 154.9
-``clk`` skew, most less least (ps)    49.6 / 39.7     36.4 / 30.7     28.6 / 26.5
-``reg_clk`` insertion, mean (ps)      95.4 / 100.5    68.0 / 71.6     52.9 / 55.6
-Port registers, worst offset from     18.5 / 18.2     10.5 / 13.2     12.0 / 11.4
+``clk`` insertion, mean (ps)          312.1 / 294.9   219.4 / 205.7   167.4 / 156.4
+``clk`` skew, most less least (ps)    47.6 / 51.8     28.7 / 39.1     23.8 / 33.2
+``reg_clk`` insertion, mean (ps)      95.4 / 100.2    68.0 / 71.4     52.8 / 55.5
+Port registers, worst offset from     19.0 / 21.6     10.9 / 15.4     10.0 / 12.8
 the mean (ps)
-Macro clock pin slew, worst (ps)      34.0 / 34.3     23.8 / 24.3     18.7 / 19.4
-Register clock pin slew, worst (ps)   47.0 / 45.2     34.9 / 31.2     29.0 / 26.5
-Macro lead, least (ps)                14.2 / 21.2     11.7 / 16.8     8.7 / 10.8
-Macro lead, median (ps)               33.3 / 36.7     23.7 / 25.7     16.6 / 19.5
+Macro clock pin slew, worst (ps)      33.2 / 32.3     23.3 / 22.4     18.4 / 17.4
+Register clock pin slew, worst (ps)   44.9 / 45.3     31.5 / 35.4     26.1 / 30.8
+Macro lead, least (ps)                24.2 / 26.1     19.6 / 20.8     16.5 / 16.2
+Macro lead, median (ps)               41.9 / 42.1     31.1 / 30.0     22.6 / 22.8
 ====================================  ==============  ==============  ==============
 
 Each cell gives revision A, then revision B. With a lead target of 15 ps at the fast corner, the leads of revision
-A spread from -12.8 to 22.3 ps at FF and 177 hold cells stood on macro inputs. At 25 ps revision A has 7 and
-revision B none.
+A spread from -12.8 to 22.3 ps at FF and 177 hold cells stood on macro inputs. At 25 ps, with leaves hung up to
+three levels up the tree, no macro input misses hold after the tree, and the final layouts have no hold cell on a
+macro input. The ECO holds the nets into the macros while it repairs hold, for the same reason.
 
 Scan chains
 ~~~~~~~~~~~
