@@ -1,8 +1,11 @@
 Mutants after the sign-off runs
 ===============================
 
-Both whole sign-off runs of commit 35d0fc0 passed the mutants check at 28 of 30 mutants in the whole design and 19
-of 20 in control logic. The same three mutants survived in both.
+The whole sign-off runs of commit 35d0fc0 passed the mutants check at 28 of 30 mutants in the whole design and 19 of
+20 in control logic, with mutants 19, 26 and 95 alive. The runs of commit fe69e0a, with a better race case in the
+testbench and a rank ladder case that draws only fresh blocks, also caught 28 and 19, with mutants 19, 29 and 95
+alive. After the count case described below, a run of ``signoff run --only bench,coverage,mutants`` catches 29 of 30
+and 19 of 20, with mutants 19 and 95 alive.
 
 ===  =======  =============================================================================================
 #    Draw     Change
@@ -10,6 +13,7 @@ of 20 in control logic. The same three mutants survived in both.
 19   all      ``rtl/bpu_update.sv:573``, bit 2 of the clear's write row inverted in table 1's write logic
 26   all      ``rtl/bpu_update.sv:490``, bit 2 of record 14's table number stuck at 0 in the recent-allocation
               check
+29   all      ``rtl/bpu_update.sv:479``, the provider compare stuck at 0 in table 3, way 2's count write
 95   control  ``rtl/bpu_history.sv:119``, ``append`` stuck at 1 in the checkpoint write flag ``dirty``
 ===  =======  =============================================================================================
 
@@ -24,6 +28,17 @@ and then returns the kept tokens from the lowest table up. Each count write must
 the provider, and DROPS must read 0 at the end. Eleven allocations a round and 16 records share no factor, so
 every table's allocation lands on every record. A run of ``signoff run --only mutants`` catches mutant 26 in round
 8 (29 of 30 and 19 of 20). The case also fails on a scratch copy of the model that drops the same write.
+
+Mutant 29
+---------
+
+The mutant drops the count write of table 3, way 2 when slot 7 names it as provider. The rank ladder case had
+reached that way by chance through slot 7, and lost it once it drew only blocks that hit no table. The directed run
+now has a case that climbs each slot through all eleven tables in six blocks a row, so that every slot names every
+table and way as provider once, and brings each new entry and the one below it back to rank 0, so that each count
+write decides the next prediction. It requires a write that stood for each of the 528 slot, table and way triples.
+With the mutant applied to a scratch copy of the RTL the directed run fails on seeds 1 to 40, and a scratch
+testbench that skips way 5 fails the completeness check.
 
 Mutant 19
 ---------
