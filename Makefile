@@ -265,12 +265,14 @@ define view_session
 endef
 
 # Write one corner's views of one revision
+# The rule names no stamp that a stage also takes, such as the common script's or the functional
+# SDC's. Named here, make met such a stamp first at this rule and took it for changed when a
+# stage met it again, and the whole flow was rebuilt. A change to them changes final.odb anyway.
 # $(1) revision, $(2) corner
 define view_corner
 $(call view_base,$(1))_$(call view_corner_name,$(2)).lib \
         $(if $(filter $(2),$(VIEW_ABSTRACT_CORNER)),$(call view_abstract_files,$(1))) &: \
-        $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/floorplan.txt \
-        $(call stamps,flow/common.tcl flow/views.tcl $(SDC_FUNC))
+        $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(call stamps,flow/views.tcl)
 	$(call view_session,$(1),$(2),func,$(if $(filter $(2),$(VIEW_ABSTRACT_CORNER)),1,0),$(if $(filter $(2),$(VIEW_ABSTRACT_CORNER)),1,0),$(call view_base,$(1))_$(call view_corner_name,$(2)).lib)
 endef
 
@@ -279,7 +281,7 @@ $(foreach rev,$(REVS),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner
 # Write the shift mode's constraints of one revision
 define view_shift
 $(call view_base,$(1))_shift.sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
-        $(call stamps,flow/common.tcl flow/views.tcl $(SDC_SHIFT))
+        $(call stamps,flow/views.tcl $(SDC_SHIFT))
 	$(call view_session,$(1),$(VIEW_ABSTRACT_CORNER),shift,0,1,$(call view_base,$(1))_shift.sdc)
 endef
 

@@ -40,7 +40,9 @@ Note these limits of the timing models:
 
 The block's own constraint files take the port budgets from the mean clock arrival through a helper of the
 sign-off installation. The written constraints name the reference register of each budget instead, so you can
-read them without it. The LEF's size is the bounding box. Its obstructions cover the notched outline only, so
+read them without it. Each revision's abstract counts from its own die's south-west corner, so revision B's is
+218.376 um wide and its coordinates are 17.280 um less than in the pin list, which counts in the frame that both
+revisions share. The LEF's size is the bounding box. Its obstructions cover the notched outline only, so
 that the micro-BTB can be placed in the notch with the overlap of the two bounding boxes allowed.
 
 Both revisions passed sign-off on the final layouts of commit fe69e0a. The project's README lists what its own

@@ -49,33 +49,71 @@ if {$::env(VIEWS_ABSTRACT)} {
     write_abstract_lef -bloat_occupied_layers $folder/$name.lef
     write_verilog -include_pwr_gnd $folder/${name}_power.v
 
-    # Open the notch in the abstract's obstructions
-    # The abstract obstructs the whole bounding box, the notch too, where the micro-BTB is
-    # placed. Each obstruction of the whole box becomes the two rectangles of the notched
-    # outline. The notch's size comes from the floorplan record.
+    # Move the abstract to the die's corner and open the notch in its obstructions
+    # The abstract counts from the design's origin, so revision B's came out as wide as
+    # revision A's, with everything 17.28 um east. Every rectangle is moved by the die's
+    # corner and the size is the die's. The abstract also obstructs the whole box, the notch
+    # too, where the micro-BTB is placed, so each obstruction of the whole box becomes the
+    # two rectangles of the notched outline. The notch's size comes from the floorplan record.
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set die_x [expr {double([$die xMin]) / $dbu}]
+    set die_y [expr {double([$die yMin]) / $dbu}]
+    set width [expr {double([$die dx]) / $dbu}]
+    set height [expr {double([$die dy]) / $dbu}]
     set channel [open $::env(BUILD_DIR)/floorplan.txt]
     set record [read $channel]
     close $channel
-    regexp -line {^notch_width_um (\S+)} $record -> notch_width
-    regexp -line {^notch_height_um (\S+)} $record -> notch_height
-    set channel [open $folder/$name.lef]
-    set text [read $channel]
-    close $channel
-    if {![regexp -line {^\s*SIZE (\S+) BY (\S+) ;} $text -> width height]} {
-        error "views: no SIZE in $folder/$name.lef"
+    if {![regexp -line {^notch_width_um (\S+)} $record -> notch_width] ||
+        ![regexp -line {^notch_height_um (\S+)} $record -> notch_height]} {
+        error "views: no notch in $::env(BUILD_DIR)/floorplan.txt"
     }
-    set notch_x [format %.3f [expr {$width - $notch_width}]]
-    set notch_y [format %.3f [expr {$height - $notch_height}]]
-    set whole [format {RECT  0 0 %s %s ;} $width $height]
-    set split [format {RECT  0 0 %s %s ;\n     RECT  0 %s %s %s ;} $width $notch_y $notch_y $notch_x $height]
-    set count [regsub -all [string map {. \\.} $whole] $text [subst -nocommands -novariables $split] text]
-    if {$count == 0} {
-        error "views: no obstruction of the whole outline in $folder/$name.lef"
+    set notch_x [expr {$width - $notch_width}]
+    set notch_y [expr {$height - $notch_height}]
+    proc um {value} {
+        return [string trimright [string trimright [format %.4f $value] 0] .]
+    }
+    set channel [open $folder/$name.lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set moved 0
+    set opened 0
+    set sized 0
+    set out {}
+    foreach line $lines {
+        if {[regexp {^(\s*)SIZE \S+ BY \S+ ;$} $line -> indent]} {
+            lappend out "${indent}SIZE [um $width] BY [um $height] ;"
+            incr sized
+            continue
+        }
+        if {[regexp {^\s*POLYGON} $line]} {
+            error "views: a polygon in $folder/$name.lef, which the move does not handle"
+        }
+        if {![regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $line -> indent x0 y0 x1 y1]} {
+            lappend out $line
+            continue
+        }
+        set x0 [expr {$x0 - $die_x}]
+        set x1 [expr {$x1 - $die_x}]
+        set y0 [expr {$y0 - $die_y}]
+        set y1 [expr {$y1 - $die_y}]
+        incr moved
+        if {abs($x0) < 1e-6 && abs($y0) < 1e-6 && abs($x1 - $width) < 1e-6 && abs($y1 - $height) < 1e-6} {
+            lappend out "${indent}RECT  0 0 [um $width] [um $notch_y] ;"
+            lappend out "${indent}RECT  0 [um $notch_y] [um $notch_x] [um $height] ;"
+            incr opened
+            continue
+        }
+        lappend out "${indent}RECT  [um $x0] [um $y0] [um $x1] [um $y1] ;"
+    }
+    if {$sized != 1 || $opened == 0} {
+        error "views: $folder/$name.lef has $sized SIZE lines and $opened obstructions of the whole outline"
     }
     set channel [open $folder/$name.lef w]
-    puts -nonewline $channel $text
+    puts -nonewline $channel [join $out \n]
     close $channel
-    puts "views: opened the notch ($notch_width x $notch_height um) in $count obstructions"
+    puts "views: moved $moved rectangles by ([um $die_x], [um $die_y]) um and opened the notch\
+        ([um $notch_width] x [um $notch_height] um) in $opened obstructions"
 
     # Copy the netlist and the parasitics
     copy_view $::env(NETLIST_FINAL) $folder/$name.v
