@@ -46,6 +46,8 @@ commit fe69e0a          A    final            +20.6     0.0       +5.1      20  
 commit fe69e0a          B    final            +25.8     0.0       +5.4      26        0      16,316    signoff_fe69e0a.rst
 commit fe69e0a          A    signed off (4)   +31.3     0.0       +4.8      20        0      16,353    signoff_fe69e0a.rst
 commit fe69e0a          B    signed off (2)   +34.3     0.0       +4.0      26        0      16,316    signoff_fe69e0a.rst
+commit 120c7b6          A    signed off (5)   +31.3     0.0       +4.8      20        0      16,353    signoff_fe69e0a.rst
+commit 120c7b6          B    signed off (3)   +34.3     0.0       +4.0      26        0      16,316    signoff_fe69e0a.rst
 ======================  ===  ===============  ========  ========  ========  ========  =====  ========  ========================
 
 The signed-off rows give sign-off's own figures: setup and hold at the worst corner and mode, on its own

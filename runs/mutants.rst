@@ -4,8 +4,8 @@ Mutants after the sign-off runs
 The whole sign-off runs of commit 35d0fc0 passed the mutants check at 28 of 30 mutants in the whole design and 19 of
 20 in control logic, with mutants 19, 26 and 95 alive. The runs of commit fe69e0a, with a better race case in the
 testbench and a rank ladder case that draws only fresh blocks, also caught 28 and 19, with mutants 19, 29 and 95
-alive. After the count case described below, a run of ``signoff run --only bench,coverage,mutants`` catches 29 of 30
-and 19 of 20, with mutants 19 and 95 alive.
+alive. After the count case described below, a run of ``signoff run --only bench,coverage,mutants`` caught 29 of 30 and
+19 of 20, with mutants 19 and 95 alive, and so did the whole runs of both revisions at commit 120c7b6.
 
 ===  =======  =============================================================================================
 #    Draw     Change

@@ -47,3 +47,19 @@ Global routing overflow markers    16               20               27         
 The mutants check passed at 28 of 30 and 19 of 20 in both runs. Mutant 26 is now caught by the race case of the
 directed run, and mutant 29, which the directed run caught before, survived, because the rank ladder case no
 longer draws blocks that hit a table. The run record Mutants after the sign-off runs follows it up.
+
+Runs at commit 120c7b6
+----------------------
+
+Both revisions were run once more, whole and without ``--record``, at commit 120c7b6, with the same layouts (the
+flow's stages are unchanged since commit fe69e0a, and revision B's layout, rebuilt twice meanwhile, came out the
+same) and the testbench that has since gained the count case and the mended rank ladder. Each took 26 minutes on
+8 threads, beside a CI run. Both gave SIGNOFF PASS, now with the record check passing against ``runs/signoff.csv``
+(20 of 20 figures within 2%). The mutants check caught 29 of 30 and 19 of 20 in both, with mutants 19 and 95 alive.
+
+::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS wadena_bpu_a: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wadena_bpu_b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
