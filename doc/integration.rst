@@ -38,7 +38,7 @@ Note these limits of the timing models:
   again at the top.
 - The timer leaves the ``-to`` bounds of the clock crossings out of the models. The crossings lie inside the block.
 
-The block's own constraint files take the port budgets from the mean clock arrival through a helper of the
+The block's own constraint files take the port budgets from the mean clock arrival through a procedure of the
 sign-off installation. The written constraints name the reference register of each budget instead, so you can
 read them without it. Each revision's abstract counts from its own die's south-west corner, so revision B's is
 218.376 um wide and its coordinates are 17.280 um less than in the pin list, which counts in the frame that both

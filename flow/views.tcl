@@ -21,7 +21,7 @@ rename set_driving_cell_kept set_driving_cell
 set_propagated_clock [all_clocks]
 
 # Write the constraints with the clock arrivals resolved
-# The block's own files take the port budgets from the mean clock arrival through a helper
+# The block's own files take the port budgets from the mean clock arrival through a procedure
 # of the sign-off installation. The written file names the reference register instead.
 if {$::env(VIEW_CONSTRAINTS)} {
     write_sdc -no_timestamp $folder/${name}_$mode.sdc
