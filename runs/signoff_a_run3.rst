@@ -31,10 +31,10 @@ while the cells next to them read about 4 mV. The drop was inside the macro grid
 to 8.3 mV. Global routing now leaves 16 overflow markers rather than 5, and detailed routing still ends with no
 violation.
 
-Hold cells at the macro inputs. The macro clocks now lead their feeding registers by a target of 25 ps at FF,
-not 15 ps. The hold cells on macro inputs fell from 177 to 7, all on two write-address bits of the two macros of one table (``g_table[3]``). The tightest
-macro input setup slack at SS fell from 111.6 to 100.2 ps (``raddr_in``), and the block's worst setup path is the
-32-bit statistics counter at +20.6 ps on the flow's own extraction.
+Hold cells at the macro inputs. The macro clocks now lead their feeding registers by a target of 25 ps at FF, not 15
+ps. The hold cells on macro inputs fell from 177 to 7, all on two write-address bits of the two macros of one table
+(``g_table[3]``). The tightest macro input setup slack at SS fell from 111.6 to 100.2 ps (``raddr_in``), and the
+block's worst setup path is the 32-bit statistics counter at +20.6 ps on the flow's own extraction.
 
 ============================  ===============  ===============
 Figure                        Second run       Third run
