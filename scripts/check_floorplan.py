@@ -251,13 +251,18 @@ def trace_chain(block, index):
             return chain, f"{inst.getName()} QN unconnected"
 
 
-def check_revision(checker, label, block, settings, limit):
+def check_revision(checker, label, block, settings, target, final):
     dbu = block.getDbUnitsPerMicron()
     margin = round(float(settings["FLOOR_CORE_MARGIN"]) * dbu)
     figures = utilization(block, margin)
-    checker.item(f"{label} utilization", figures["utilization_pct"] <= limit,
+    # A placed layout has yet to get its tree and repair cells, so it is held only below the band
+    tolerance = 100.0 * float(settings["FLOOR_UTIL_TOLERANCE"])
+    in_band = figures["utilization_pct"] <= target + tolerance
+    if final:
+        in_band = in_band and figures["utilization_pct"] >= target - tolerance
+    checker.item(f"{label} utilization", in_band,
                  f"{figures['utilization_pct']:.2f}% ({figures['used_um2']:.1f} of {figures['core_um2']:.1f} um2), "
-                 f"limit {limit:.0f}%")
+                 f"target {target:.0f}% +/- {tolerance:.1f}" + ("" if final else ", upper bound only before routing"))
 
     shape = outline(block)
     notch = (shape["notch_x"], shape["notch_y"], shape["east"], shape["top"])
@@ -354,8 +359,10 @@ def main():
     block_b = read_layout(args.revision_b, settings)
     dbu = block_a.getDbUnitsPerMicron()
 
-    shape_a, macros_a = check_revision(checker, "revision A", block_a, settings, 60.0)
-    shape_b, macros_b = check_revision(checker, "revision B", block_b, settings, 65.0)
+    shape_a, macros_a = check_revision(checker, "revision A", block_a, settings,
+                                       100.0 * float(settings["FLOOR_UTIL_TARGET_A"]), args.routed)
+    shape_b, macros_b = check_revision(checker, "revision B", block_b, settings,
+                                       100.0 * float(settings["FLOOR_UTIL_TARGET_B"]), args.routed)
 
     # Strip
     strip = shape_b["west"] - shape_a["west"]
@@ -365,7 +372,9 @@ def main():
     same_frame = all(shape_a[key] == shape_b[key] for key in ("east", "south", "top", "notch_x", "notch_y"))
     checker.item("strip width", strip > 0 and strip % unit == 0,
                  f"{strip / dbu:.3f} um, {strip / unit:.2f} units of {unit / dbu:.2f} um")
-    checker.item("strip share", strip_area * 100 == base_area * 8,
+    share = float(settings["FLOOR_STRIP_SHARE"])
+    share_tolerance = float(settings["FLOOR_STRIP_SHARE_TOLERANCE"])
+    checker.item("strip share", abs(strip_area - share * base_area) <= share_tolerance * base_area,
                  f"{strip_area / dbu / dbu:.3f} of {base_area / dbu / dbu:.3f} um2, {100.0 * strip_area / base_area:.4f}%")
     checker.item("revision B in the frame of revision A", same_frame,
                  f"east {shape_b['east'] / dbu:.3f}, top {shape_b['top'] / dbu:.3f}, notch ({shape_b['notch_x'] / dbu:.3f}, "
@@ -384,8 +393,11 @@ def main():
     height = shape_a["top"] - shape_a["south"]
     notch_width = shape_a["east"] - shape_a["notch_x"]
     notch_height = shape_a["top"] - shape_a["notch_y"]
-    checker.item("outline proportions", 1.35 <= width / height <= 1.65 and abs(3 * notch_width / width - 1) < 0.02
-                 and 4 * notch_height == height,
+    aspect = float(settings["FLOOR_ASPECT"])
+    aspect_band = float(settings["FLOOR_ASPECT_BAND"])
+    row = round(0.27 * dbu)
+    checker.item("outline proportions", abs(width / height - aspect) <= aspect_band
+                 and abs(3 * notch_width / width - 1) < 0.02 and abs(4 * notch_height - height) <= 2 * row,
                  f"{width / dbu:.3f} x {height / dbu:.3f} um ({width / height:.3f}:1), notch {notch_width / dbu:.3f} x "
                  f"{notch_height / dbu:.3f} um ({notch_width / width:.4f} of the width, {notch_height / height:.4f} of the height)")
 
