@@ -186,15 +186,6 @@ early-$(1): $(BUILD)/$(1)/5_place.odb
 	$(SIGNOFF) run -j $(THREADS) signoff/wadena_bpu_$(1).toml --early $(BUILD)/$(1)/5_place.def \
 	    --out build/flow/early/$(1)
 
-# Draw the placed layout
-$(BUILD)/$(1)/wadena_bpu_$(1).png: $(BUILD)/$(1)/5_place.odb scripts/picture.tcl
-	@REV=$(1) DEF=$(BUILD)/$(1)/5_place.def PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -no_init scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 || \
-	    { tail -n 30 $(BUILD)/$(1)/logs/picture.log; exit 1; }
-	@echo "picture: $$@"
-
-picture-$(1): $(BUILD)/$(1)/wadena_bpu_$(1).png
-
 # Draw the final layout at the size that the README shows
 $(BUILD)/$(1)/wadena_bpu_$(1)_final.png: $(BUILD)/$(1)/final.odb scripts/picture.tcl
 	@REV=$(1) DEF=$(BUILD)/$(1)/final.def PICTURE=$$@ PICTURE_RESOLUTION=0.49 QT_QPA_PLATFORM=offscreen \
@@ -206,6 +197,27 @@ picture-final-$(1): $(BUILD)/$(1)/wadena_bpu_$(1)_final.png
 endef
 
 $(foreach rev,$(REVS),$(eval $(call stages,$(rev))))
+
+# Draw each placed revision with its cell density and its congestion map
+# $(1) revision
+define pictures
+$(BUILD)/$(1)/wadena_bpu_$(1)_placed.png $(BUILD)/$(1)/wadena_bpu_$(1)_congestion.png &: $(BUILD)/$(1)/5_place.odb \
+        $(call stamps,scripts/picture.tcl) $(STAMPS)/settings/route.txt
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "pictures: revision $(1)"
+	@REV=$(1) DEF=$(BUILD)/$(1)/5_place.def PICTURE=$(BUILD)/$(1)/wadena_bpu_$(1)_placed.png \
+	    PICTURE_CONGESTION=$(BUILD)/$(1)/wadena_bpu_$(1)_congestion.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -gui -no_init scripts/picture.tcl > $(BUILD)/$(1)/logs/pictures.log 2>&1 || \
+	    { tail -n 30 $(BUILD)/$(1)/logs/pictures.log; exit 1; }
+	@grep '^picture: .*png$$$$' $(BUILD)/$(1)/logs/pictures.log
+
+pictures-$(1): $(BUILD)/$(1)/wadena_bpu_$(1)_placed.png $(BUILD)/$(1)/wadena_bpu_$(1)_congestion.png
+endef
+
+$(foreach rev,$(REVS),$(eval $(call pictures,$(rev))))
+
+.PHONY: pictures $(foreach rev,$(REVS),pictures-$(rev))
+pictures: $(foreach rev,$(REVS),pictures-$(rev))
 
 # Report the timing of a routed stage in each mode at each corner on extracted wires
 # $(1) revision, $(2) stage
@@ -316,14 +328,13 @@ pin-list-bad: $(BUILD)/a/final.odb
 
 views: $(foreach rev,$(REVS),views-$(rev))
 
-.PHONY: floorplan place tree early picture picture-final congestion ir check-floorplan check-floorplan-bad utilization
-.PHONY: $(foreach rev,$(REVS),floorplan-$(rev) place-$(rev) early-$(rev) picture-$(rev) picture-final-$(rev) congestion-$(rev) ir-$(rev) tree-$(rev))
+.PHONY: floorplan place tree early picture-final congestion ir check-floorplan check-floorplan-bad utilization
+.PHONY: $(foreach rev,$(REVS),floorplan-$(rev) place-$(rev) early-$(rev) picture-final-$(rev) congestion-$(rev) ir-$(rev) tree-$(rev))
 .PHONY: $(foreach rev,$(REVS),route-$(rev) final-$(rev)) route final
 
 floorplan: $(foreach rev,$(REVS),floorplan-$(rev))
 place: $(foreach rev,$(REVS),place-$(rev))
 early: $(foreach rev,$(REVS),early-$(rev))
-picture: $(foreach rev,$(REVS),picture-$(rev))
 picture-final: $(foreach rev,$(REVS),picture-final-$(rev))
 congestion: $(foreach rev,$(REVS),congestion-$(rev))
 ir: $(foreach rev,$(REVS),ir-$(rev))
