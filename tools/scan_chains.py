@@ -133,22 +133,8 @@ def walk_back(netlist, drivers, net, through_gates):
     return net, "loop", parity
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("--chains", type=int, default=16)
-    parser.add_argument("--port-chain", type=int, default=15)
-    parser.add_argument("--core-clock", default="clk")
-    parser.add_argument("--port-clock", default="reg_clk")
-    parser.add_argument("--scan-enable", default="scan_en")
-    parser.add_argument("--include", required=True, help="SystemVerilog include with the traced chains")
-    parser.add_argument("--report", required=True)
-    args = parser.parse_args()
-
-    netlist = Netlist(args.netlist)
-    outputs = cell_pins()
-    drivers = index_drivers(netlist, outputs)
-    print(f"scan: {args.netlist}, {len(netlist.instances)} instances")
+def trace_chains(netlist, drivers, args):
+    """Each chain from scan_in to scan_out as (index, clock, flops, parity), with the faults found."""
     faults = []
 
     # Find the flops
@@ -205,6 +191,26 @@ def main():
     missing = sorted(scan_flops - set(on_chain))
     if missing:
         faults.append(f"{len(missing)} scan flops are on no chain, such as {missing[0]}")
+    return chains, on_chain, faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--port-chain", type=int, default=15)
+    parser.add_argument("--core-clock", default="clk")
+    parser.add_argument("--port-clock", default="reg_clk")
+    parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--include", required=True, help="SystemVerilog include with the traced chains")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    netlist = Netlist(args.netlist)
+    outputs = cell_pins()
+    drivers = index_drivers(netlist, outputs)
+    print(f"scan: {args.netlist}, {len(netlist.instances)} instances")
+    chains, on_chain, faults = trace_chains(netlist, drivers, args)
 
     # Write the report and the include
     with open(args.report, "w") as channel:
