@@ -261,7 +261,7 @@ view_base = $(BUILD)/$(1)/views/wadena_bpu_$(1)
 view_abstract_files = $(addprefix $(call view_base,$(1)),.lef .v _power.v .spef _func.sdc)
 view_files = $(foreach corner,$(VIEW_CORNERS),$(call view_base,$(1))_$(call view_corner_name,$(corner)).lib) \
     $(call view_abstract_files,$(1)) $(call view_base,$(1))_shift.sdc $(call view_base,$(1)).gds \
-    $(call view_base,$(1))_pins.csv
+    $(call view_base,$(1))_pins.csv $(call view_base,$(1))_scan_chains.txt
 
 # Run one views session
 # $(1) revision, $(2) corner, $(3) mode, $(4) whether it writes the abstract, $(5) whether it writes the
@@ -327,6 +327,9 @@ pin-list-bad: $(BUILD)/a/final.odb
 .PHONY: views pin-list-bad $(foreach rev,$(REVS),views-$(rev))
 
 views: $(foreach rev,$(REVS),views-$(rev))
+
+# Committed views, the pin order document, the release manifest and the timing model check
+include scripts/handoff.mk
 
 .PHONY: floorplan place tree early picture-final congestion ir check-floorplan check-floorplan-bad utilization
 .PHONY: $(foreach rev,$(REVS),floorplan-$(rev) place-$(rev) early-$(rev) picture-final-$(rev) congestion-$(rev) ir-$(rev) tree-$(rev))
