@@ -109,15 +109,18 @@ $(BUILD)/$(1)/reports/5_place_func.txt $(BUILD)/$(1)/reports/5_place_shift.txt: 
 	    { tail -n 30 $(BUILD)/$(1)/logs/5_place_$$*_report.log; exit 1; }
 	@cat $$@
 
-# Route the placed design globally and count the overflow
-$(BUILD)/$(1)/reports/5_place_congestion.txt: $(BUILD)/$(1)/5_place.odb $(call stamps,flow/congestion.tcl)
+# Route a placed stage globally and count the overflow
+# The tree stage's count foretells the routing stage's, which must be zero before detailed routing.
+$(BUILD)/$(1)/reports/5_place_congestion.txt $(BUILD)/$(1)/reports/6_tree_congestion.txt: \
+        $(BUILD)/$(1)/reports/%_congestion.txt: $(BUILD)/$(1)/%.odb $(call stamps,flow/congestion.tcl)
 	@mkdir -p $(BUILD)/$(1)/reports
-	@REV=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_INPUT=$(BUILD)/$(1)/5_place.odb REPORT=$$@ \
-	    $(PNR) flow/congestion.tcl > $(BUILD)/$(1)/logs/5_place_congestion.log 2>&1 && test -s $$@ || \
-	    { tail -n 30 $(BUILD)/$(1)/logs/5_place_congestion.log; exit 1; }
+	@REV=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_INPUT=$(BUILD)/$(1)/$$*.odb REPORT=$$@ \
+	    $(PNR) flow/congestion.tcl > $(BUILD)/$(1)/logs/$$*_congestion.log 2>&1 && test -s $$@ || \
+	    { tail -n 30 $(BUILD)/$(1)/logs/$$*_congestion.log; exit 1; }
 	@cat $$@
 
 congestion-$(1): $(BUILD)/$(1)/reports/5_place_congestion.txt
+congestion-tree-$(1): $(BUILD)/$(1)/reports/6_tree_congestion.txt
 
 # Estimate the static drop on the placed design
 $(BUILD)/$(1)/reports/5_place_ir.txt: $(BUILD)/$(1)/5_place.odb $(call stamps,flow/power_report.tcl $(SDC_FUNC))
@@ -331,8 +334,8 @@ views: $(foreach rev,$(REVS),views-$(rev))
 # Committed views, the pin order document, the release manifest and the timing model check
 include scripts/handoff.mk
 
-.PHONY: floorplan place tree early picture-final congestion ir check-floorplan check-floorplan-bad utilization
-.PHONY: $(foreach rev,$(REVS),floorplan-$(rev) place-$(rev) early-$(rev) picture-final-$(rev) congestion-$(rev) ir-$(rev) tree-$(rev))
+.PHONY: floorplan place tree early picture-final congestion congestion-tree ir check-floorplan check-floorplan-bad utilization
+.PHONY: $(foreach rev,$(REVS),floorplan-$(rev) place-$(rev) early-$(rev) picture-final-$(rev) congestion-$(rev) congestion-tree-$(rev) ir-$(rev) tree-$(rev))
 .PHONY: $(foreach rev,$(REVS),route-$(rev) final-$(rev)) route final
 
 floorplan: $(foreach rev,$(REVS),floorplan-$(rev))
@@ -340,6 +343,7 @@ place: $(foreach rev,$(REVS),place-$(rev))
 early: $(foreach rev,$(REVS),early-$(rev))
 picture-final: $(foreach rev,$(REVS),picture-final-$(rev))
 congestion: $(foreach rev,$(REVS),congestion-$(rev))
+congestion-tree: $(foreach rev,$(REVS),congestion-tree-$(rev))
 ir: $(foreach rev,$(REVS),ir-$(rev))
 tree: $(foreach rev,$(REVS),tree-$(rev))
 route: $(foreach rev,$(REVS),route-$(rev))
