@@ -129,6 +129,29 @@ gatesim: $(CELL_MODELS) $(SYNTH_DIR)/wadena_bpu.v
 	$(PYTHON) tools/gatesim.py --netlist $(SYNTH_DIR)/wadena_bpu.v --cells $(CELL_MODELS) --models $(MACRO_MODELS) \
 	    --out $(CHECKS)/gatesim --jobs $(CHECK_THREADS) --simulator $(SIM)
 
+# Run the testbench's short runs on each routed netlist from a random start and from all ones
+# The runs are those that take two minutes or less on the synthesized netlist, because the routed
+# netlist runs about half as fast. Set GATESIM_LAYOUTS to take the final layouts of a copy under
+# build/, such as build/snap.
+GATESIM_LAYOUTS ?= build
+GATESIM_ROUTED_STARTS := random:1 1
+GATESIM_ROUTED_RUNS := test=workload, test=core_reset, test=port_reset, test=both_resets, test=directed,
+routed_name = $(patsubst build/%,%,$(GATESIM_LAYOUTS)/$(1))
+
+define gatesim_routed_rule
+gatesim-$(1): $(CELL_MODELS) $(CHECKS)/netlist/$(call routed_name,$(1))/final.v
+	$(PYTHON) tools/gatesim.py --netlist $(CHECKS)/netlist/$(call routed_name,$(1))/final.v --cells $(CELL_MODELS) \
+	    --models $(MACRO_MODELS) --out $(CHECKS)/gatesim/$(call routed_name,$(1)) --jobs $(CHECK_THREADS) \
+	    --simulator $(SIM) --starts $(GATESIM_ROUTED_STARTS) --only $(GATESIM_ROUTED_RUNS)
+endef
+
+$(foreach rev,$(CHECK_REVS),$(eval $(call gatesim_routed_rule,$(rev))))
+
+.PHONY: gatesim-routed $(foreach rev,$(CHECK_REVS),gatesim-$(rev))
+.NOTPARALLEL: gatesim-routed
+
+gatesim-routed: $(foreach rev,$(CHECK_REVS),gatesim-$(rev))
+
 # Show that the testbench fails on the netlist with two inputs swapped, in its shortest run
 gatesim-bad: $(CELL_MODELS) $(SYNTH_DIR)/wadena_bpu.v
 	@mkdir -p $(CHECKS)/bad

@@ -39,7 +39,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--simulator", default="poppy")
-    parser.add_argument("--only", help="runs whose name holds this text")
+    parser.add_argument("--only", nargs="+", help="runs whose name holds one of these texts")
     args = parser.parse_args()
 
     # Read the bench from the design description
@@ -50,13 +50,18 @@ def main():
     packages = [path for path in design["files"] if re.search(r"^\s*package\b", open(path).read(), re.M)]
     sources = packages + args.models + bench["files"]
     timescale = bench.get("timescale") or "1ns/1ps"
-    runs = [plusargs for plusargs in bench["plusargs"] if not args.only or args.only in run_name(plusargs)]
+    runs = [plusargs for plusargs in bench["plusargs"]
+            if not args.only or any(text in run_name(plusargs) for text in args.only)]
+    unmatched = [text for text in args.only or [] if not any(text in run_name(plusargs) for plusargs in bench["plusargs"])]
+    if unmatched:
+        sys.exit(f"gatesim: no bench run matches {' '.join(unmatched)}")
     os.makedirs(args.out, exist_ok=True)
 
     # Build the command of each run
+    # Order them test by test, so that the long tests of the last start state do not run alone at the end.
     jobs = []
-    for start in args.starts:
-        for plusargs in runs:
+    for plusargs in runs:
+        for start in args.starts:
             name = f"{start.replace(':', '')}.{run_name(plusargs)}"
             command = [args.simulator, "sim", *sources, args.netlist, "-v", args.cells, "-nospecify",
                        "--timescale", timescale, f"--two-state={start}", "--two-state-module", design["top"],
