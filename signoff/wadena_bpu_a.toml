@@ -60,3 +60,64 @@ reason = "request and acknowledge flags of the register port, each held until th
 scheme = "qualified"
 from = ["u_regport.command_write", "u_regport.command_addr", "u_regport.command_wdata", "u_regs.read_data_hold"]
 reason = "command and read data words, loaded only under the handshake and held while the other side samples them"
+
+# Faults in the own checks
+# Each command names its built inputs with -o, so that make takes them as they stand and never
+# rebuilds the layout in the copy, which holds only the large files under needs.
+
+# pin comparison
+[[fault]]
+name = "kept_pin_moved"
+build = "python3 tests/cases/damage_def.py build/a/final.def --move-pin rsp_valid 96 0"
+command = "make -o build/a/final.odb -o build/b/final.odb check-pins"
+says = "FAIL kept pins equal"
+needs = ["build/a/final.def", "build/b/final.def"]
+
+# floorplan check
+[[fault]]
+name = "table_macro_turned"
+build = "python3 tests/cases/damage_def.py build/a/5_place.def --turn g_table[0].u_table.u_regfile_high.u_macro W"
+command = "make -o build/a/5_place.odb -o build/b/5_place.odb check-floorplan"
+says = "FAIL revision A macro orientations"
+needs = ["build/a/5_place.def", "build/b/5_place.def"]
+
+# scan shift
+[[fault]]
+name = "scan_chains_swapped"
+patch = "tests/cases/faults/scan_outputs_swapped.patch"
+command = "make -o build/a/final.odb CHECK_STAGE=final CHECK_THREADS=1 scan-shift-a"
+says = "starts at scan_in[4], not at scan_in[3]"
+needs = ["build/a/final.odb", "build/checks/cells/asap7_cells.v"]
+
+# four-state check
+[[fault]]
+name = "clear_row_unreset"
+patch = "tests/cases/faults/clear_row_unreset.patch"
+command = "make -o build/synth/wadena_bpu.v CHECK_THREADS=1 four-state"
+says = "req_ready x upd_ready x"
+needs = ["build/synth/wadena_bpu.v", "build/checks/cells/asap7_cells.v"]
+
+# committed hand-off views
+[[rebuilt]]
+committed = "views/wadena_bpu_a.lef"
+built = "build/a/views/wadena_bpu_a.lef"
+
+[[rebuilt]]
+committed = "views/wadena_bpu_a_ss.lib"
+built = "build/a/views/wadena_bpu_a_ss.lib"
+
+[[rebuilt]]
+committed = "views/wadena_bpu_a_tt.lib"
+built = "build/a/views/wadena_bpu_a_tt.lib"
+
+[[rebuilt]]
+committed = "views/wadena_bpu_a_ff.lib"
+built = "build/a/views/wadena_bpu_a_ff.lib"
+
+[[rebuilt]]
+committed = "views/wadena_bpu_a_pins.csv"
+built = "build/a/views/wadena_bpu_a_pins.csv"
+
+[[rebuilt]]
+committed = "views/wadena_bpu_a_scan_chains.txt"
+built = "build/a/views/wadena_bpu_a_scan_chains.txt"

@@ -60,3 +60,64 @@ reason = "request and acknowledge flags of the register port, each held until th
 scheme = "qualified"
 from = ["u_regport.command_write", "u_regport.command_addr", "u_regport.command_wdata", "u_regs.read_data_hold"]
 reason = "command and read data words, loaded only under the handshake and held while the other side samples them"
+
+# Faults in the own checks
+# Each command names its built inputs with -o, so that make takes them as they stand and never
+# rebuilds the layout in the copy, which holds only the large files under needs.
+
+# pin comparison
+[[fault]]
+name = "kept_pin_moved"
+build = "python3 tests/cases/damage_def.py build/b/final.def --move-pin upd_valid 96 0"
+command = "make -o build/a/final.odb -o build/b/final.odb check-pins"
+says = "FAIL kept pins equal"
+needs = ["build/a/final.def", "build/b/final.def"]
+
+# floorplan check
+[[fault]]
+name = "north_pin_in_keepout"
+build = "python3 tests/cases/damage_def.py build/b/5_place.def --move-pin req_valid -9984 0"
+command = "make -o build/a/5_place.odb -o build/b/5_place.odb check-floorplan"
+says = "FAIL revision B north and south keep-out"
+needs = ["build/a/5_place.def", "build/b/5_place.def"]
+
+# scan shift
+[[fault]]
+name = "clock_gate_closed_in_shift"
+patch = "tests/cases/faults/clock_gate_test_low.patch"
+command = "make -o build/b/final.odb CHECK_STAGE=final CHECK_THREADS=1 scan-shift-b"
+says = "SCAN-SHIFT FAIL"
+needs = ["build/b/final.odb", "build/checks/cells/asap7_cells.v"]
+
+# four-state check
+[[fault]]
+name = "reg_ack_unreset"
+patch = "tests/cases/faults/reg_ack_unreset.patch"
+command = "make -o build/synth/wadena_bpu.v CHECK_THREADS=1 four-state"
+says = "reg_ack x"
+needs = ["build/synth/wadena_bpu.v", "build/checks/cells/asap7_cells.v"]
+
+# committed hand-off views
+[[rebuilt]]
+committed = "views/wadena_bpu_b.lef"
+built = "build/b/views/wadena_bpu_b.lef"
+
+[[rebuilt]]
+committed = "views/wadena_bpu_b_ss.lib"
+built = "build/b/views/wadena_bpu_b_ss.lib"
+
+[[rebuilt]]
+committed = "views/wadena_bpu_b_tt.lib"
+built = "build/b/views/wadena_bpu_b_tt.lib"
+
+[[rebuilt]]
+committed = "views/wadena_bpu_b_ff.lib"
+built = "build/b/views/wadena_bpu_b_ff.lib"
+
+[[rebuilt]]
+committed = "views/wadena_bpu_b_pins.csv"
+built = "build/b/views/wadena_bpu_b_pins.csv"
+
+[[rebuilt]]
+committed = "views/wadena_bpu_b_scan_chains.txt"
+built = "build/b/views/wadena_bpu_b_scan_chains.txt"
