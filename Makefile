@@ -394,7 +394,7 @@ endef
 $(foreach rev,$(REVS),$(eval $(call routed_checks,$(rev))))
 
 .PHONY: $(foreach rev,$(REVS),check-routed-$(rev) check-results-$(rev) signoff-$(rev))
-.PHONY: check-routed check-results check-slvt check-macro-hold check-pins check-routed-bad signoff
+.PHONY: check-routed check-results check-slvt check-macro-hold check-pins check-routed-bad check-overflow signoff
 
 check-routed: $(foreach rev,$(REVS),check-routed-$(rev))
 check-results: $(foreach rev,$(REVS),check-results-$(rev))
@@ -405,6 +405,15 @@ check-slvt: $(foreach rev,$(REVS),$(BUILD)/$(rev)/$(ROUTED).odb)
 
 check-macro-hold: $(foreach rev,$(REVS),$(BUILD)/$(rev)/$(ROUTED).odb)
 	$(OPENROAD) -no_init -python scripts/check_macro_hold.py $(foreach rev,$(REVS),$(BUILD)/$(rev)/$(ROUTED).def)
+
+# Hold the routing stage's global route to no overflow before detailed routing
+check-overflow: $(foreach rev,$(REVS),$(BUILD)/$(rev)/7_route.odb)
+	@status=0; for rev in $(REVS); do \
+	    count=$$(awk '$$1 == "overflow_markers" {print $$2}' $(BUILD)/$$rev/reports/7_route_overflow.txt); \
+	    if [ -z "$$count" ]; then echo "check-overflow: FAIL revision $$rev has no overflow count"; status=1; \
+	    elif [ "$$count" -gt 0 ]; then echo "check-overflow: FAIL revision $$rev, $$count overflow markers before detailed routing"; status=1; \
+	    else echo "check-overflow: PASS revision $$rev, no overflow before detailed routing"; fi; \
+	done; exit $$status
 
 # Compare the pins of the routed revisions
 check-pins: $(foreach rev,$(REVS),$(BUILD)/$(rev)/$(ROUTED).odb)
@@ -417,8 +426,10 @@ check-routed-bad: $(BUILD)/a/$(ROUTED).odb
 	    --def $(BUILD)/a/$(ROUTED).def --out build/flow/bad_routed
 
 # Rebuild both revisions to GDS, run the sign-off on each, one at a time, and the own checks
-# The checks cover equivalence, the four-state run and the scan shift of the final netlists.
+# The checks cover equivalence, the four-state run, the scan shift and the testbench's short runs
+# of the final netlists, the timing models against the port budgets, and the committed views.
 signoff:
 	$(MAKE) final
+	$(MAKE) views
 	$(MAKE) -k signoff-a signoff-b check-pins check-slvt check-macro-hold check-routed check-results \
-	    checks views
+	    checks gatesim-routed timing-model views-check

@@ -3,7 +3,30 @@
 import argparse
 import filecmp
 import os
+import re
 import sys
+
+NUMBER = re.compile(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?")
+
+
+def models_agree(built, committed):
+    # Timing models may differ by 1% or 0.5 ps in a figure, as in sign-off's own comparison
+    with open(built) as first, open(committed) as second:
+        lines_built = first.read().splitlines()
+        lines_committed = second.read().splitlines()
+    if len(lines_built) != len(lines_committed):
+        return False, f"{len(lines_built)} lines against {len(lines_committed)}"
+    for number, (line_built, line_committed) in enumerate(zip(lines_built, lines_committed), 1):
+        if line_built == line_committed:
+            continue
+        if NUMBER.sub("#", line_built) != NUMBER.sub("#", line_committed):
+            return False, f"line {number} differs in more than its figures"
+        for value_built, value_committed in zip(NUMBER.findall(line_built), NUMBER.findall(line_committed)):
+            a = float(value_built)
+            b = float(value_committed)
+            if abs(a - b) > max(0.5, 0.01 * max(abs(a), abs(b))):
+                return False, f"line {number}: {value_committed} became {value_built}"
+    return True, "within 1% or 0.5 ps"
 
 
 def main():
@@ -21,11 +44,18 @@ def main():
         if not os.path.isfile(committed):
             print(f"views-check: FAIL {committed} is missing")
             failures += 1
-        elif not filecmp.cmp(built, committed, shallow=False):
+        elif filecmp.cmp(built, committed, shallow=False):
+            print(f"views-check: PASS {committed} equals {built}")
+        elif built.endswith(".lib"):
+            agree, reason = models_agree(built, committed)
+            if agree:
+                print(f"views-check: PASS {committed} agrees with {built} {reason}")
+            else:
+                print(f"views-check: FAIL {committed} differs from {built}, {reason}")
+                failures += 1
+        else:
             print(f"views-check: FAIL {committed} differs from {built}")
             failures += 1
-        else:
-            print(f"views-check: PASS {committed} equals {built}")
 
     # Find committed files that the build no longer makes
     names = {os.path.basename(path) for path in args.built}

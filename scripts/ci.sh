@@ -50,11 +50,16 @@ step check_results make ROUTED=final check-results
 step check_slvt make ROUTED=final check-slvt
 OPEN_KEY=check_macro_hold step check_macro_hold make ROUTED=final check-macro-hold
 step check_pins make ROUTED=final check-pins
+OPEN_KEY=route_overflow step check_overflow make check-overflow
 step check_routed_fails_on_bad_input make ROUTED=final check-routed-bad
 
-# Hand-off views of both revisions, and the pin list's bad input
+# Hand-off views of both revisions against the committed ones, the timing models, and their bad inputs
 step views make views
+step views_check make views-check
+step timing_model make timing-model
 step pin_list_fails_on_bad_input make pin-list-bad
+step timing_model_fails_on_bad_input make timing-model-bad
+step handoff_fails_on_bad_input make handoff-bad
 
 # Equivalence of the final netlists, the four-state run and the scan shift, and their bad inputs
 step checks make CHECK_STAGE=final checks
