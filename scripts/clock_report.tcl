@@ -1,4 +1,4 @@
-# Clock tree report of a routed layout at one corner
+# Clock tree report at one corner
 
 set flow_corners [list $::env(CORNER)]
 source flow/common.tcl
@@ -6,9 +6,21 @@ read_db $::env(STAGE_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
 set corner $::env(CORNER)
-puts "clock_report: $::env(STAGE_INPUT) at $corner"
+
+# Read the extracted wires, or estimate them from the placement
+# A placed stage has no extraction, so the tree stage is judged on the estimate that the
+# tree builder used.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+    set wires extracted
+} else {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+    estimate_parasitics -placement
+    set wires placement
+}
+puts "clock_report: $::env(STAGE_INPUT) at $corner on $wires wires"
 
 # Rising clock arrival at a pin, midway between early and late
 proc arrival {pin} {
@@ -45,6 +57,7 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     lassign $found clock time
     dict set latency [get_full_name $pin] $time
     dict lappend by_clock $clock $time
+    dict lappend pins_by_clock $clock $pin
     lappend register_pins $pin
 }
 set report [open $::env(REPORT) w]
@@ -130,6 +143,72 @@ puts $report [format "macro_clock_slew_max_ps %.1f" [lindex [summary $macro_slew
 # Measure the slew at every register clock pin
 set slews [lmap pin $register_pins { get_property $pin slew_max }]
 puts $report [format "register_clock_slew_max_ps %.1f" [lindex [summary $slews] 2]]
+
+# Clock cells that drive a net, from the clock pin down
+# Each net's chain is kept, since most registers share all but their leaf.
+set chains [dict create]
+proc chain_of {net} {
+    if {[dict exists $::chains [$net getName]]} {
+        return [dict get $::chains [$net getName]]
+    }
+    set result {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set cell [$iterm getInst]
+        foreach input [$cell getITerms] {
+            if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+                set result [concat [chain_of [$input getNet]] [list $cell]]
+            }
+        }
+    }
+    dict set ::chains [$net getName] $result
+    return $result
+}
+
+# Count the clock cells and levels of each register's path
+set clock_cells [dict create]
+foreach clock [dict keys $by_clock] {
+    set levels {}
+    set gated 0
+    foreach pin [dict get $pins_by_clock $clock] {
+        set chain [chain_of [[sta::sta_to_db_pin $pin] getNet]]
+        lappend levels [llength $chain]
+        foreach cell $chain {
+            dict set clock_cells [$cell getName] [[$cell getMaster] getName]
+        }
+        if {[lsearch -glob [lmap cell $chain { [$cell getMaster] getName }] ICG*] >= 0} {
+            incr gated
+        }
+    }
+    lassign [summary $levels] least mean most
+    puts $report [format "%s_levels %d to %d" $clock $least $most]
+    puts $report [format "%s_registers_behind_gates %d" $clock $gated]
+}
+puts $report [format "clock_cells %d" [dict size $clock_cells]]
+puts $report [format "clock_cells_slvt %d" [llength [lsearch -all -glob [dict values $clock_cells] *_SL]]]
+
+# Break down the latest clk register's clock path, cell by cell
+set latest ""
+foreach pin [dict get $pins_by_clock clk] {
+    if {$latest eq "" || [dict get $latency [get_full_name $pin]] > [dict get $latency [get_full_name $latest]]} {
+        set latest $pin
+    }
+}
+set previous 0.0
+foreach cell [chain_of [[sta::sta_to_db_pin $latest] getNet]] {
+    foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set time [lindex [arrival [sta::db_to_sta_pin $iterm]] 1]
+        }
+    }
+    puts $report [format "latest_path %s %s %.1f +%.1f" [$cell getName] [[$cell getMaster] getName] $time \
+        [expr {$time - $previous}]]
+    set previous $time
+}
+set time [dict get $latency [get_full_name $latest]]
+puts $report [format "latest_path %s register %.1f +%.1f" [get_full_name $latest] $time [expr {$time - $previous}]]
 close $report
 puts [string trim [read [set channel [open $::env(REPORT)]]]]
 close $channel
