@@ -5,7 +5,9 @@ The whole sign-off runs of commit 35d0fc0 passed the mutants check at 28 of 30 m
 20 in control logic, with mutants 19, 26 and 95 alive. The runs of commit fe69e0a, with a better race case in the
 testbench and a rank ladder case that draws only fresh blocks, also caught 28 and 19, with mutants 19, 29 and 95
 alive. After the count case described below, a run of ``signoff run --only bench,coverage,mutants`` caught 29 of 30 and
-19 of 20, with mutants 19 and 95 alive, and so did the whole runs of both revisions at commit 120c7b6.
+19 of 20, with mutants 19 and 95 alive, and so did the whole runs of both revisions at commit 120c7b6. Mutants 19 and 95
+have since been taken to the equivalence checker and to unbounded proofs with the open tools, as the last two
+sections describe. No testbench case was added for them.
 
 ===  =======  =============================================================================================
 #    Draw     Change
@@ -43,20 +45,103 @@ testbench that skips way 5 fails the completeness check.
 Mutant 19
 ---------
 
-The mutant writes table 1's rows in another order during the reset and the clear: row 4 first, then every row but
-4. Every row still gets the cleared contents before ``req_ready`` and ``upd_ready`` rise. A request reads table 1
-two edges after the last clear write at the earliest, an update in flight at the reset is dropped or overwritten
-by the clear, and a reset during the clear starts it again from the first row. ``STATUS`` reads the clear
-sequencer, not the row. No sequence at the ports tells the two designs apart, so no test is added.
+The mutant writes table 1's rows in another order during the reset and the clear: row 4 while the reset is applied,
+then rows 5, 6, 7, 0, 1 and so on, so that row 127 comes before row 123. Every row still gets the cleared contents
+before ``req_ready`` and ``upd_ready`` rise, and a request reads table 1 two edges after the last clear write at the
+earliest. No sequence that the specification allows tells the designs apart, so no testbench case was written.
+
+**Reproduction.** ``scripts/mutant_proof/apply_mutant.py --mutant 19 --out DIR`` writes a scratch copy of the RTL with
+the change that the draw made in table 1's write row register (``rtl/bpu_update.sv``, the row loaded while
+``clearing`` is high gets ``clear_write_row ^ 4``). This is the same change as sign-off's mutated netlist, where bit 2
+of ``clear_write_row`` passes through an exclusive or with the mutant's select bit on the way into the row register of
+``g_table_write[0]``.
+
+**Equivalence checker.** ``tools/mutant_proof/prove_mutant.sh 19 build/mutants/eq19 1800`` writes both designs as
+references with the macro models as logic, maps the mutant to gate cells (the checker takes word cells only in the
+golden design) and runs the check in mode ``reset`` with ``unset_registers: chosen_after_reset`` on one thread. With
+the macros as black boxes the check cannot succeed, because the macros are compared at their pins and the write row
+pin differs during the clear.
+
+**Proof.** ``scripts/mutant_proof/clear_order.sby`` holds the original block, a second copy of table 1's row register
+with the mutated next value, and a second pair of table 1 macro models that it writes. The watched row is any row, held
+for the run. The proof shows that every read of table 1 after the first clear that follows a core reset finds the
+watched row equal in both designs, from any power-up state and under any inputs (``scan_en`` included). Auxiliary
+assertions say where the two rows may differ during a clear: only where one design has already cleared the row and
+the other still has to. Table 1's macros are read only by table 1's way match, so equal read data gives equal
+outputs. The token fields, the allocation throttle, the recent-allocation check and ``alloc_enable`` are cut to free
+values that both designs share, which only adds behaviour. The clock gates use a latch model of the ASAP7 cell, and
+``clk`` toggles at every solver step.
+
+**What is not covered.** The first base case that the solver returned starts inside a clear at power-up (row 126),
+with ``rst_n`` low from the first cycle. The last clear writes differ (row 127 against row 123), a request is
+accepted before the synchronized reset arrives, and its read finds different rows. The reset then kills the request,
+but the response registers load during a core reset, so ``rsp_taken``, ``rsp_conf`` and ``rsp_token`` can differ
+while ``rsp_valid`` is low until the first response. The interface leaves those outputs undefined after a core reset.
+Mutant 19 is therefore equal at the ports from the all-zero start that sign-off uses and from every state after the
+first clear, but not from every power-up state. This last step, from the differing read to the response outputs, was
+read from the RTL and not run.
 
 Mutant 95
 ---------
 
-The mutant holds the checkpoint write flag high, so that the history state is written into the entry of the
-current ID in every cycle without a redirect. Once the clear has ended and the flag is low, that entry already
-equals the history registers: after the clear they hold the reset state under ID 63, which the clear writes to
-entry 63, an append sets the flag, and the flag falls only after a cycle that writes the registers into the entry.
-Every extra write therefore stores the word that is already there, and the bypass, the restores and the stalls do
-not depend on the flag. No sequence at the ports tells the two designs apart. An assertion of this property held
-over about 96,000 checked cycles of the ten runs in a scratch copy of the RTL, and failed without the flag
-condition. Neither equivalence is proved formally.
+The mutant holds the checkpoint write flag high, so that the history state is written into the entry of the current
+ID in every cycle without a redirect. Once the first clear has ended and the flag is low, that entry already equals
+the history registers, so each extra write stores the word that is already there.
+
+**Reproduction.** ``scripts/mutant_proof/apply_mutant.py --mutant 95 --out DIR`` writes the scratch copy, with the next
+value of ``dirty`` made ``1'b1 || (dirty && redirect_valid)``, as the draw's stuck ``append`` does.
+
+**Equivalence checker.** ``tools/mutant_proof/prove_mutant.sh 95 build/mutants/eq95 1800``, as for mutant 19. A first run
+with the default ``unset_registers: fixed``, two threads and 900 s also ended without an answer, and the checker
+suggested ``chosen_after_reset``.
+
+**Proof.** ``scripts/mutant_proof/checkpoint_flag.sby`` holds the original block, a second copy of the flag with the
+mutated next value, and a second checkpoint store written with the mutant's enables. The watched entry is any entry,
+held for the run. The proof shows that every restore after the first clear that follows a core reset loads the same
+word in both designs. Auxiliary assertions hold the entry equal in both designs after that clear, hold the entry of the
+current ID at the history state while no write is owed, and keep the clear's entries and the history registers at
+zero while a clear runs. Both stores are read in the same cycles, so equal words at every restore give equal history
+registers and equal outputs. The next values of the folds are cut to free values, which only adds behaviour.
+
+``scan_en`` is held at 0. In the first run it was free, and an auxiliary assertion failed with ``scan_en`` high: the clock
+gates then pass every edge, so the history registers advance without an append and without setting ``dirty``, and
+the mutant stores that state where the original does not. Sign-off's ``[[inserted]]`` table holds ``scan_en`` at 0,
+and the interface gives it as 0 in functional mode, so no testbench case drives it high. Whether that difference
+reaches the ports was not run.
+
+**What is not covered.** Before the first reset the history registers and the store start from any values, and the
+mutant's extra writes can change an entry that a restore loads before the reset is applied. The interface requires
+``rst_n`` low at power-up, so the designs are equal from the all-zero start and from every state after the first
+clear. Like the power-up case of mutant 19, this was read from the RTL and not run.
+
+Results
+-------
+
+=======================================================  ========  ===========================================
+Run                                                      Mutant    Result
+=======================================================  ========  ===========================================
+equivalence tool, mode reset, ``unset_registers`` fixed, 900 s     95        exit 2, no relation found, 875 s
+equivalence tool, mode reset, ``chosen_after_reset``, 1800 s       95        exit 2, no relation found, 1429 s
+equivalence tool, mode reset, ``chosen_after_reset``, 1800 s       19        exit 2, no relation found, 1510 s
+``clear_order.sby quick``, k-induction, Yices             19        PASS, depth 16 steps, 117 s
+``checkpoint_flag.sby quick``, k-induction, Yices         95        PASS, depth 16 steps, 360 s
+``clear_order.sby prove``, k-induction, z3                19        induction PASS in 66 s; base case stopped
+``checkpoint_flag.sby prove``, k-induction, z3            95        not run
+``clear_order.sby fault``, row flipped in update writes   19        FAIL, induction, as required
+``checkpoint_flag.sby fault``, flag held low              95        not run
+=======================================================  ========  ===========================================
+
+Each run of the equivalence tool reported 14,018 registers without a partner, most of them the flattened macro models, and ended at
+its budget. The checker gives no sequential proof of these two designs.
+A depth of 16 solver steps is 8 ``clk`` cycles, because the clock toggles at every step. The ``fault`` task of each
+miter builds a wrong mutant (table 1's row flipped in update writes too, or the checkpoint flag held low) and must
+fail, which shows that the assertions can fail. Run them with
+``scripts/mutant_proof/run_proofs.sh build/mutants/proof prove`` (or ``quick``, ``fault``).
+
+The z3 base case of ``clear_order.sby`` had checked 13 of its 16 steps after 47 minutes, when it was stopped. The
+Yices runs decided both base cases and both induction steps. The z3 runs are still owed: the whole ``prove`` task of
+both miters and the ``fault`` task of ``checkpoint_flag.sby``.
+
+Both mutants stay listed as open survivors of sign-off's check. What is proved is equality after the first clear that
+follows a core reset, for mutant 95 with ``scan_en`` at 0. What stays open is the power-up window before that clear,
+mutant 95 with ``scan_en`` high, and the z3 runs above.
