@@ -117,22 +117,22 @@ clear. Like the power-up case of mutant 19, this was read from the RTL and not r
 Results
 -------
 
-=======================================================  ========  ===========================================
-Run                                                      Mutant    Result
-=======================================================  ========  ===========================================
-equivalence tool, mode reset, ``unset_registers`` fixed, 900 s     95        exit 2, no relation found, 875 s
-equivalence tool, mode reset, ``chosen_after_reset``, 1800 s       95        exit 2, no relation found, 1429 s
-equivalence tool, mode reset, ``chosen_after_reset``, 1800 s       19        exit 2, no relation found, 1510 s
-``clear_order.sby quick``, k-induction, Yices             19        PASS, depth 16 steps, 117 s
-``checkpoint_flag.sby quick``, k-induction, Yices         95        PASS, depth 16 steps, 360 s
-``clear_order.sby prove``, k-induction, z3                19        induction PASS in 66 s; base case stopped
-``checkpoint_flag.sby prove``, k-induction, z3            95        not run
-``clear_order.sby fault``, row flipped in update writes   19        FAIL, induction, as required
-``checkpoint_flag.sby fault``, flag held low              95        not run
-=======================================================  ========  ===========================================
+================================================================  ======  ================================================
+Run                                                               Mutant  Result
+================================================================  ======  ================================================
+Equivalence tool, mode reset, ``unset_registers`` fixed, 900 s    95      exit 2, no relation found, 875 s
+Equivalence tool, mode reset, ``chosen_after_reset``, 1800 s      95      exit 2, no relation found, 1429 s
+Equivalence tool, mode reset, ``chosen_after_reset``, 1800 s      19      exit 2, no relation found, 1510 s
+``clear_order.sby quick``, k-induction, Yices                     19      PASS, depth 16 steps, 117 s
+``checkpoint_flag.sby quick``, k-induction, Yices                 95      PASS, depth 16 steps, 360 s
+``clear_order.sby prove``, k-induction, z3                        19      induction PASS in 66 s; base case stopped
+``checkpoint_flag.sby prove``, k-induction, z3                    95      not run
+``clear_order.sby fault``, row flipped in update writes           19      FAIL, induction, as required
+``checkpoint_flag.sby fault``, flag held low                      95      not run
+================================================================  ======  ================================================
 
-Each run of the equivalence tool reported 14,018 registers without a partner, most of them the flattened macro models, and ended at
-its budget. The checker gives no sequential proof of these two designs.
+Each run of the equivalence tool reported 14,018 registers without a partner, most of them the flattened macro
+models, and ended at its budget. The checker gives no sequential proof of these two designs.
 A depth of 16 solver steps is 8 ``clk`` cycles, because the clock toggles at every step. The ``fault`` task of each
 miter builds a wrong mutant (table 1's row flipped in update writes too, or the checkpoint flag held low) and must
 fail, which shows that the assertions can fail. Run them with
