@@ -252,6 +252,24 @@ endef
 
 $(foreach rev,$(REVS),$(eval $(call clock_report,$(rev))))
 
+# List the ten worst setup ends at SS and the five worst hold ends at FF of a final layout
+define worst_paths
+$(BUILD)/$(1)/reports/worst_%.txt: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
+        $(call stamps,scripts/worst_paths.tcl $(SDC_FUNC))
+	@REV=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_INPUT=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/final.spef \
+	    SDC_MODE=$(SDC_FUNC) CORNER=$$* SETUP_COUNT=10 HOLD_COUNT=5 REPORT=$$@ \
+	    $(PNR) scripts/worst_paths.tcl > $(BUILD)/$(1)/logs/worst_$$*.log 2>&1 && test -s $$@ || \
+	    { tail -n 30 $(BUILD)/$(1)/logs/worst_$$*.log; exit 1; }
+	@cat $$@
+
+worst-paths-$(1): $(BUILD)/$(1)/reports/worst_SS.txt $(BUILD)/$(1)/reports/worst_FF.txt
+endef
+
+$(foreach rev,$(REVS),$(eval $(call worst_paths,$(rev))))
+
+.PHONY: worst-paths $(foreach rev,$(REVS),worst-paths-$(rev))
+worst-paths: $(foreach rev,$(REVS),worst-paths-$(rev))
+
 # Hand-off views
 # Each corner's timing model is written in a session of its own, because with several corners
 # loaded the fast model takes the slow clock-to-output. The abstract corner's session also writes
