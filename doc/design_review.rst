@@ -2,8 +2,9 @@ Wadena-BPU design review
 ========================
 
 The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and
-worked concrete cases through it. A second review of the plan followed with four more cases. Each fault below was
-shown with a failing case, and the plan was corrected for each. No requirement was eased. The last column names the
+worked concrete cases through it. A second review of the plan followed with four more cases, and a third review
+read the design as it stood after both revisions first passed sign-off. Each fault below was shown with a failing
+case, and the plan was corrected for each. No requirement was eased. The last column names the
 test or run that covers the fault, and its state in this revision of the project.
 
 First review
@@ -27,15 +28,15 @@ First review
        15 ps left the leads between -13 and 22 ps and 177 hold cells on macro inputs.
      - Post-tree hold at every macro input at FF, the hold cells in the tile channels and the clock slew at the
        macro pins, in the clock tree stage, the clock report and the project's macro hold check. In the final
-       layouts of commit fe69e0a no macro input misses hold after the tree, the macros lead their earliest feeding
-       register by at least 16.5 ps (A) and 16.2 ps (B) at FF, the worst macro clock slew is 33.2 ps at SS, and
-       neither revision has a hold cell on a macro input. Both pass sign-off's clock checks.
+       layouts of commit e0650bc no macro input misses hold after the tree, the macros lead their earliest feeding
+       register by at least 16.1 ps (A) and 16.5 ps (B) at FF, the worst macro clock slew is 26.4 ps at SS, and
+       neither revision has a hold cell on a macro input.
    * - 2
      - high
      - Revision B's die starting at x = 16.94 um shifts the M3, M5 and M7 tracks by 16, 4 and 20 nm, so about 700
        kept pins move or leave B's tracks.
-     - The west strip is a whole multiple of 8.64 um, which is a multiple of the site and of every vertical pitch,
-       and the outline is chosen so that the strip is exactly 8% of the base area.
+     - The west strip was a whole multiple of 8.64 um, a multiple of the site and of every vertical pitch. The review
+       of the first full pass replaced that grid with 0.576 um, which still keeps the vertical signal tracks.
      - The floorplan check compares every kept pin between the revisions and tests it against B's tracks, on the
        placed and on the routed layouts. Routing of B is part of CI, and its final layout has no router violation in
        sign-off's routing check.
@@ -58,10 +59,9 @@ First review
    * - 5
      - medium
      - Sizing revision A at 60% gives revision B 65.2%, above its 65%.
-     - The outline is sized from revision B at no more than 65%, which puts A at about 59.8%.
-     - The utilization figure on the notched outline for both placed revisions, in the floorplan check. The final
-       layouts reach 54.73% (A) and 59.38% (B), under both targets, because the outline is set by the strip and
-       the aspect cap.
+     - Corrected in the review of the first full pass: the outline is sized from the placed area so that revision A
+       is at 60% and revision B at 65%, each within half a point.
+     - The utilization on the notched outline in the floorplan check, with the band held on the final layouts.
    * - 6
      - medium
      - With a single allocation candidate above every provider in the block, a block whose slot 0 is held by the
@@ -106,9 +106,8 @@ First review
      - The checkpoint pair cannot face both pin edges east within the north band.
      - Superseded by case 3 of the second review. The pair stands side by side, mirrored, with both pin edges facing
        one vertical channel toward the history logic.
-     - The floorplan check of macro orientation, and global routing, which leaves no overflow marker north-west of
-       x = 100 um and y = 95 um, around the pair, in either revision (commit fe69e0a: 20 markers in A and 26 in B,
-       none of them near the pair).
+     - The floorplan check of macro orientation, and global routing around the pair (see the review of the first
+       full pass).
 
 Second review
 -------------
@@ -122,7 +121,7 @@ Second review
      - Failing case
      - Fix
      - Test or run
-   * - 13
+   * - 1
      - high
      - A redirect registered at its pin lowers ``req_ready`` one cycle too late, so the first request of the
        corrected path is accepted while the folds still hold wrong-path history.
@@ -130,7 +129,7 @@ Second review
        handshake may pass. A request accepted two edges after the redirect hashes with the restored state, which is
        loaded at that edge. A request at the redirect's own edge belongs to the old path and is not appended.
      - Testbench: a request offered in the cycle after a redirect, and a request at the redirect's edge.
-   * - 14
+   * - 2
      - high
      - With toggled request and acknowledge flags, a core reset alone after an odd number of accesses either
        acknowledges a write that the core never executes or replays an old command.
@@ -139,17 +138,79 @@ Second review
        interface states that outcome.
      - Testbench: a core reset alone after an odd and after an even number of accesses, in every phase of a
        transfer.
-   * - 15
+   * - 3
      - high
      - The checkpoint macros were to be turned by 90 degrees, which a FinFET process with one fin direction cannot
        make, and which the kit's abstracts would not show.
      - Every macro is placed in R0, MX, MY or R180 only. The checkpoint pair stands side by side, mirrored, with its
        pin edges facing a vertical channel that opens toward the history logic.
      - The floorplan script refuses other orientations, and the floorplan check tests every macro.
-   * - 16
+   * - 4
      - medium
      - After a redirect the sequence number moved back to the named ID, so the recent-allocation check took new
        requests for old ones and wrong-path tokens for new ones.
      - The ID stays in the low six bits, and each redirect advances the upper bits, so every sequence number is above
        every earlier one. The stated distance counts these jumps.
      - Testbench: the reallocation race across a redirect, against the reference model.
+
+Review of the first full pass
+-----------------------------
+
+This review read the README, the specification's floorplan, power grid and clock sections, the constraints, the
+sign-off configurations, the run records and the final layout picture of revision A, as they stood when both
+revisions first passed sign-off. It corrected rows 2, 5 and 12 above and added four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 28 26
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 2, 5
+     - high
+     - A strip on an 8.64 um grid is 8% of the base area only at a width of 235.656 um, and the macro stack fixes the
+       height, so the cores were 54.73% (A) and 59.38% (B) full against 60% and 65%.
+     - The strip is 8% of revision A's notched area to within 0.05%, on a 0.576 um grid, the least common multiple
+       of the M3, M5 and M7 pitches. The outline is sized from the placed area, revision A at 60% and revision B at
+       65%, each within half a point.
+     - The floorplan check holds the strip, the aspect and the utilization band of both final layouts, and
+       sign-off's die-area goals bound the bounding boxes (A at most 32,100 um2, B at most 29,850 um2). Run record
+       Outline at the utilization targets.
+   * - 12
+     - high
+     - The quarter turn that row 12 first asked for cannot be made in a FinFET process.
+     - Only R0, MX, MY and R180. The checkpoint pair stands side by side, mirrored, facing one vertical channel.
+     - The floorplan script refuses other orientations, the floorplan check tests every macro, and global routing
+       around the pair (overflow markers within 10 um of the pair in ``make congestion``).
+   * - 13
+     - medium
+     - The final layouts still had 20 (A) and 26 (B) global routing overflow markers, so detailed routing started on
+       an overflowing route. At the denser outline this grows.
+     - Detailed routing starts only from a global route with no overflow, which is fixed at its cause.
+     - The overflow of the tree stage (``make congestion-tree``) and of the routing stage, in the run records.
+       Still open: the kept arrangement leaves a few markers of one or two tracks (run record Outline at the
+       utilization targets), and the README lists the figure.
+   * - 14
+     - medium
+     - The ``clk`` tree's mean insertion was about 312 ps at SS on a block about 230 um across, and skew at SS was
+       48 to 82 ps against the specification's 25 ps.
+     - The tree is planned: buffer choice, root, levels and the macros' early leaves, with insertion and skew
+       measured per corner by the project's clock report.
+     - The clock reports of both final layouts at SS, TT and FF, the specification's section Clock tree, and the
+       run record Clock tree plan. Revision A's skew at SS, 35.2 ps, still misses the target.
+   * - 15
+     - medium
+     - Two mutants (a changed row order of table 1's clear, a checkpoint write flag held high) survive and were only
+       argued equivalent.
+     - A test that kills each mutant, or a proof of equivalence by the equivalence tool. An equivalence that is
+       only argued stays open.
+     - The run record Mutants after the sign-off runs.
+   * - 16
+     - low
+     - The README's layout picture showed the routing over everything, so the tiles, channels and placement could
+       not be seen.
+     - Pictures of both revisions with macros, halos, cell density and the congestion map, and no wires.
+     - ``make pictures`` (``scripts/picture.tcl``), and the pictures in the README.

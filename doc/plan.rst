@@ -8,8 +8,10 @@ confidence for each. It is a dual-count tagged-geometric predictor: a base table
 path history. Each tagged entry holds a taken count and a not-taken count, and the entry whose count pair gives the
 highest confidence provides the prediction.
 
-The block is one flat hard macro in ASAP7 at 1.175 GHz (851 ps at SS, 0.63 V, 100 C) with about 78,000 placed cells
-and 26 SRAM macros. Two revisions, A and B, are built from one frozen netlist. What you see at the ports and
+The block is one flat hard macro in ASAP7 at 1.175 GHz (851 ps at SS, 0.63 V, 100 C) with 26 SRAM macros. The
+requirements estimate about 78,000 placed cells. The full design at 11 tagged tables places about 45,000, and that is
+the planned size: sign-off counted 44,728 placed cells in revision A and 45,719 in revision B on the final layouts of
+commit e0650bc (run record Sign-off at the specified outline). Two revisions, A and B, are built from one frozen netlist. What you see at the ports and
 registers is specified in the interface document (Wadena-BPU interface), which takes precedence for port behaviour.
 This document gives the function exactly enough to build the reference model from, then the implementation,
 floorplan and clocking.
@@ -468,7 +470,7 @@ Floorplan
 Outline
 ~~~~~~~
 
-The block is a rectangle of about 1.6 to 1 with a notch in its north-east corner, a third of the width wide and a
+The block is a rectangle of about 1.5 to 1 with a notch in its north-east corner, a third of the width wide and a
 quarter of the height deep, which holds the fetch unit's micro-BTB. A full-height strip along the west edge holds no
 macro or halo, and revision B is revision A without that strip. Both revisions share one coordinate frame with its
 origin at revision A's south-west corner. Revision B's die therefore starts at the strip's east edge, and every
@@ -477,52 +479,54 @@ north, south, east and notch pin has the same coordinates in both.
 ================================  ======================  ======================
 Figure                            Revision A              Revision B
 ================================  ======================  ======================
-West edge                         x = 0                   x = 17.280 um
-Die width and height              235.656 x 147.960 um    218.376 x 147.960 um
-Aspect ratio                      1.593 to 1              1.476 to 1
-Notch                             78.624 x 36.990 um      78.624 x 36.990 um
-Die area                          31,959.360 um2          29,402.611 um2
+West edge                         x = 0                   x = 16.128 um
+Die width and height              219.906 x 144.180 um    203.778 x 144.180 um
+Aspect ratio                      1.525 to 1              1.413 to 1
+Notch                             73.224 x 36.180 um      73.224 x 36.180 um
+Bounding box, notch included      31,706.0 um2            29,380.7 um2
+Die area on the notched outline   29,056.803 um2          26,731.468 um2
 Core margin                       2.16 um                 2.16 um
-Core on the notched outline       30,320.8 um2            27,838.7 um2
-Utilization target                60%                     65%
-Utilization after placement       53.43%                  58.42%
-Utilization of the final layout   54.73%                  59.38%
+Core on the notched outline       27,502.6 um2            25,247.0 um2
+Utilization target                60% +/- 0.5             65% +/- 0.5
+Utilization after placement       58.88%                  64.12%
+Utilization of the final layout   59.85%                  65.37%
 ================================  ======================  ======================
 
-The strip is 17.280 um wide and 2,556.749 um2 in area, which is exactly 8% of revision A's die area. The core is
-the die inset by the margin on every edge, the notch's two edges included. Utilization counts cells, taps and macros
-over that core. The placed and final figures are those of the layouts of commit fe69e0a.
+The strip is 16.128 um wide and 2,325.335 um2 in area, 8.0027% of revision A's die area. The core is the die inset
+by the margin on every edge, the notch's two edges included. Utilization counts cells, taps and macros over that
+core. The placed and final figures are those of the layouts of commit e0650bc.
 
 Sizing
 ~~~~~~
 
-The strip fixes the width. It is a whole multiple of 8.64 um, the least common multiple of the 0.054 um site and of
-the track pitches of the vertical layers M1, M3, M5, M7 and M9, so both revisions keep one site and track grid.
-With a notch of width *N* and height *H*/4, the die area is *W* x *H* - *N* x *H*/4, and a strip of width *s* is 8%
-of it when *W* - *N*/4 = *s*/0.08, whatever the height. The height then comes from revision B's utilization, and
-it is never less than the macro stack or the width over the aspect cap.
+The strip is a whole number of 0.576 um units, the least common multiple of the M3, M5 and M7 pitches, so the
+vertical tracks of revision B, which start at its own west edge, coincide with those of revision A and every kept
+pin stays on a track. With a notch of width *N* and height *H*/4, the die area is *W* x *H* - *N* x *H*/4, and a
+strip of width *s* is 8% of it when *W* - *N*/4 = *s*/0.08, whatever the height. The strip's units therefore set the
+width, and the height comes from revision A's utilization.
 
 =================================  ==========================================================  ================
 Step                               Rule                                                        Value
 =================================  ==========================================================  ================
-Strip *s*                          two units of 8.64 um                                        17.280 um
-*W* - *N*/4                        *s*/0.08                                                    216.000 um
-Notch width *N*                    4/11 of 216 um, rounded to four sites                       78.624 um
-Width *W*                          216 um + *N*/4                                              235.656 um
-Area to place                      5,770.8 um2 of cells at their scan size, times 1.06 for     15,970.7 um2
-                                   the cells that repair and the clock tree add, plus
-                                   9,853.7 um2 of macros
-Core needed in revision B          area to place / (0.65 - 0.0045 for the taps)                24,741.7 um2
-Height for that core               in steps of four rows (1.08 um)                             132.84 um
-Height of the macro stack          margin, south band, two tile rows, row gap, checkpoint      146.55 um
-                                   pair with its halos, north band, margin
-Height at the aspect cap           *W*/1.6                                                     147.285 um
-Height *H*                         the largest of the three, rounded up to four rows           147.960 um
-Notch height                       *H*/4                                                       36.990 um
+Strip *s*                          28 units of 0.576 um                                        16.128 um
+*W* - *N*/4                        *s*/0.08                                                    201.600 um
+Notch width *N*                    4/11 of 201.6 um, rounded to four sites                     73.224 um
+Width *W*                          201.6 um + *N*/4                                            219.906 um
+Area to place                      5,770.8 um2 of cells at their scan size, times 1.104 for    16,224.6 um2
+                                   the cells that repair, the clock tree and the ECO add,
+                                   plus 9,853.7 um2 of macros
+Height of the macro stack          margin, south band, two tile rows, row gap, the halos       143.31 um
+                                   of a tile and a checkpoint macro, the checkpoint pair,
+                                   north band, margin
+Height *H*                         in steps of two rows (0.54 um), at least the macro stack,   144.180 um
+                                   the one that puts both revisions nearest their targets
+                                   (planned 59.85% and 65.12%, with 0.86% for the taps)
+Notch height                       the whole rows nearest *H*/4                                36.180 um
 =================================  ==========================================================  ================
 
-The cell and macro areas are those of the synthesized netlist at 11 tables. At that size the aspect cap sets the
-height, so revision B stays below its 65%.
+The growth factor and the tap share are measured: the final layout of revision A at commit 4d8193a held 6,370.2
+um2 of cells for the same netlist, and its taps and end caps covered 0.86% of its core. At 27 units the outline
+would be about 1.4 to 1, and at 29 units about 1.6 to 1. The floorplan refuses an aspect outside 1.5 +/- 0.05 and a strip outside 8% +/- 0.05% of the base area.
 
 Table tiles
 ~~~~~~~~~~~
@@ -536,8 +540,10 @@ A tile is one table's two ``fakeregfile_128x64`` macros (8.36 x 33.6 um each). T
 the east one is placed in R0, so both pin edges face a 10.152 um channel between them that holds the table's way
 match and write logic. The channel gives each pin of both macros (210 a macro) 0.8 um2 of cells at 60% density. Each
 table macro has a 1.08 um halo. The tiles of a row are spread evenly across revision B's core, at the same places in
-both revisions, 10.564 um apart at 11 tables. A macro is lowered until its pins lie on their M4 tracks, then moved
-east by whole sites until no M5 track crosses its pins, so the router reaches each pin along its own track.
+both revisions, 7.645 um apart at 11 tables. A macro is lowered until its pins lie on their M4 tracks, then moved
+east by whole sites until no M5 track crosses its pins, so the router reaches each pin along its own track. The run
+record Outline at the utilization targets compares this arrangement with tiles in pairs, other bands and other
+placement settings.
 
 Checkpoint pair
 ~~~~~~~~~~~~~~~
@@ -555,11 +561,14 @@ Bands
 ============  ========  =======================================================================================
 Band          Height    Use
 ============  ========  =======================================================================================
-South band    5.4 um    Update input registers, between the core's south edge and the lower tile row
-Row gap       12.96 um  Update logic between the tile rows, and every tile's update writes along the row
+South band    3.24 um   Update input registers, between the core's south edge and the lower tile row, halo
+                        included
+Row gap       12.96 um  Update logic between the tile rows, and every tile's update writes along the row,
+                        halos included
 North band    5.4 um    Request registers, between the checkpoint pair and the north edge
 ============  ========  =======================================================================================
 
+The lower tile row stands at y = 5.400 um, the upper row at y = 52.110 um and the checkpoint pair at y = 89.616 um.
 Timing-driven global placement places the rest of the logic. In revision A it holds the strip to 20% density, so
 that the strip takes the redirect registers beside their pins and the rest goes east, as in revision B.
 
@@ -573,37 +582,37 @@ Every pin is 0.168 um long and lies on a track of its layer. Pins on the north a
 south edge are on M5. Pins on the east and west edges and on the notch's west edge are on M4. The notch pins stand
 0.072 um inside their edges, because the router reads the notch as an obstruction. The pins of each group are
 spread evenly along the span in the table, from its first end to its second, in the order that the table lists
-the ports and with each bus from bit 0.
+the ports and with each bus from bit 0. The pin order document gives every pin's place.
 
 =====================  =================================================  =====  ==================================
-Edge                   Ports                                              Pins   Span
+Edge                   Ports                                              Pins   Span (pin centres)
 =====================  =================================================  =====  ==================================
-North, west part       ``req_valid``, ``req_ready``, ``req_addr``         50     x = 39.150 to 78.444 um
-North, east part       ``rsp_valid``, ``rsp_taken``, ``rsp_conf``,        121    x = 87.084 to 154.872 um
-                       ``rsp_token``, the first 121 of their 313 pins
-Notch, west edge       The next 59 response pins                          59     x = 157.032 um,
-                                                                                 y = 145.800 to 113.130 um
-Notch, south edge      The last 133 response pins                         133    y = 110.970 um,
-                                                                                 x = 159.192 to 233.496 um
-South                  ``upd_valid``, ``upd_ready``, ``upd_addr``,        362    x = 39.150 to 122.148 um and
-                       ``upd_branch``, ``upd_taken``,                            135.108 to 233.496 um
+North, west part       ``req_valid``, ``req_ready``, ``req_addr``         50     x = 36.924 to 72.876 um
+North, east part       ``rsp_valid``, ``rsp_taken``, ``rsp_conf``,        120    x = 82.188 to 144.300 um
+                       ``rsp_token``, the first 120 of their 313 pins
+Notch, west edge       The next 61 response pins                          61     x = 146.526 um,
+                                                                                 y = 141.756 to 110.412 um
+Notch, south edge      The last 132 response pins                         132    y = 107.844 um,
+                                                                                 x = 149.100 to 217.500 um
+South                  ``upd_valid``, ``upd_ready``, ``upd_addr``,        362    x = 36.780 to 217.500 um, on both
+                       ``upd_branch``, ``upd_taken``,                            sides of ``clk`` and ``rst_n``
                        ``upd_mispredict``, ``upd_token``
-South                  ``clk``, then ``rst_n`` east of it                 2      Middle of revision B's south edge
-                                                                                 (x = 126.468 um)
+South                  ``clk``, then ``rst_n`` east of it                 2      x = 117.996 and 122.316 um, the
+                                                                                 middle of revision B's south edge
 West                   ``rdr_valid``, ``rdr_id``                          7      0.96 um apart from north to south,
-                                                                                 centred on the checkpoint pair's
-                                                                                 middle height
-East, lower third      ``scan_en``, ``scan_in``, ``scan_out``             33     y = 4.320 to 37.710 um
-East                   ``reg_rst_n``, ``reg_req``, ``reg_write``,         43     y = 42.030 to 73.260 um
+                                                                                 y = 115.932 to 110.172 um, centred
+                                                                                 on the checkpoint pair
+East, lower third      ``scan_en``, ``scan_in``, ``scan_out``             33     y = 4.812 to 36.252 um
+East                   ``reg_rst_n``, ``reg_req``, ``reg_write``,         43     y = 41.388 to 70.908 um
                        ``reg_addr``, ``reg_wdata``
-East                   ``reg_clk``                                        1      y = 73.260 to 77.580 um
-East, below the notch  ``reg_ack``, ``reg_rdata``                         33     y = 77.580 to 108.810 um
+East                   ``reg_clk``                                        1      y = 73.452 um
+East, below the notch  ``reg_ack``, ``reg_rdata``                         33     y = 76.044 to 105.372 um
 =====================  =================================================  =====  ==================================
 
 The westmost tenth of the north and south edges is measured on revision B, whose edges are shorter and start
-further east. A tenth of revision B's width is 21.838 um, so no north or south pin lies west of x = 39.118 um in
+further east. A tenth of revision B's width is 20.378 um, so no north or south pin lies west of x = 36.506 um in
 either revision. The spans above start at the next site east of that line. The west pins keep their order and
-heights in revision B, on its west edge at x = 17.280 um.
+heights in revision B, on its west edge at x = 16.128 um.
 
 Layers
 ~~~~~~
@@ -646,8 +655,9 @@ Macro straps        M5     0.12         2.16         Over each macro's M4 supply
 Macro straps        M8     0.4          2.16         Across each macro
 ==================  =====  ===========  ===========  ==============================================================
 
-Each pitch is that of one supply, and the straps of the two supplies alternate. The strip is four M9 pitches wide,
-so the M9 straps have the same x coordinates in both revisions.
+Each pitch is that of one supply, and the straps of the two supplies alternate. Each revision's grid starts at its
+own core edge, and the 16.128 um strip is not a whole number of M9 pitches, so the M9 straps of the two revisions
+stand at different x coordinates. The integration notes give both.
 
 The rails climb to M9 through stacks of one cut on each level from M2 to M9, wherever an M9 strap crosses a rail of
 its own supply. A single cut keeps each stack to about one track on every signal layer. The core M8 straps lie on
@@ -661,8 +671,8 @@ the 14.5 mV of the worst drop in the run record Second sign-off run of revision 
 
 The feed points are the chip grid's connections onto the M9 straps, so their pitch is the M9 pitch, 4.32 um for
 each supply. The static drop must stay within 2% of the supply on each rail, with 2.5 mW added for each macro and
-the block fed over its M9 straps. The sign-off runs of commit fe69e0a measured 1.19% on VDD in both revisions,
-at a table macro of the south-west tile, and 1.17% (A) and 1.31% (B) on VSS, at a leaf clock buffer at x = 66.96 um.
+the block fed over its M9 straps. The sign-off runs of the layouts of commit e0650bc measured 1.60% on VDD and 1.77% on VSS in revision A, at clock
+buffers of the macro chains in the row gap, and 1.19% and 1.16% in revision B.
 
 Clock tree
 ----------
@@ -672,8 +682,15 @@ Core and port trees
 
 ``clk`` enters at its pin in the middle of revision B's south edge, so its trunk is central to the tile rows in both
 revisions. ``reg_clk`` enters at its east pin, and its tree stays near the east edge, where the register port's
-flip-flops stand. Clock tree synthesis builds both trees from the buffers ``BUFx4``, ``BUFx6f``, ``BUFx8`` and
-``BUFx12f`` (all ``_ASAP7_75t_R``), with a ``BUFx12f`` at the root and a skew target of 25 ps.
+flip-flops stand. Clock tree synthesis builds both trees from the SLVT buffers ``BUFx4``, ``BUFx6f``, ``BUFx8``,
+``BUFx12f`` and ``BUFx16f`` (``_ASAP7_75t_SL``), with a ``BUFx16f`` at the root and a skew target of 25 ps.
+
+Of the 5,936 ``clk`` flip-flops, 5,879 stand behind one of the 120 clock gates, so a typical path runs from the pin
+to the root, through two trunk levels and a clock gate, and through two levels behind it. Most of the insertion is
+in the cells. With RVT buffers, at 38 to 49 ps each at SS, the tree took about 310 ps at SS, over a third of the
+period, and its unshared part cost setup and hold margin under the 5% derate. LVT buffers gave 226 ps and SLVT
+buffers 185 ps on the same placement. The SLVT tree's 476 cells add about 1% to the share of SLVT cells. The
+targets are then under 200 ps of insertion at SS, 150 ps at TT and 125 ps at FF, and 25 ps of skew at every corner.
 
 The port budgets count from the mean clock arrival at the registers, and the constraints read that arrival from the
 built tree. Every register at a port must therefore stand near the mean arrival.
@@ -688,33 +705,38 @@ Every macro input needs 50 ps of hold, and about 2,500 nets end at macro inputs.
 early, so that these nets need no hold buffers. Each macro clock pin leads the earliest register that feeds the
 inputs it captures, with a target of 25 ps at the fast corner, where hold binds. P1's address path absorbs the lead,
 and the macro read in P2 gains it. For each pin the tree stage tries its own leaf as a ``BUFx12f`` or a ``BUFx6f``,
-and the leaf hung one, two or three levels up the tree through no buffer, a ``BUFx2``, a ``BUFx6f`` or two ``BUFx2``. It
-keeps the option whose lead is nearest the target. Each choice moves the arrival at the registers near it, so the
-choice is made twice over all pins. Hold repair then pads only the ends that still miss.
+and the leaf hung one to four levels up the tree through a ``BUFx6f`` or a ``BUFx2``. The first buffer of such a chain
+stands beside the upper net's driver and the rest beside the leaf, so that the long wire down to the macro loads the
+chain and not the trunk. The stage keeps the option whose lead is nearest the target. Each choice moves the arrival
+at the registers near it, so the choice is made twice over all pins. Hold repair then pads only the ends that still
+miss.
 
 Measured tree
 ~~~~~~~~~~~~~
 
-The clock reports of the final layouts of commit fe69e0a, on extracted wires:
+The clock reports of the final layouts of commit e0650bc, on extracted wires:
 
 ====================================  ==============  ==============  ==============
 Figure                                SS              TT              FF
 ====================================  ==============  ==============  ==============
-``clk`` insertion, mean (ps)          312.1 / 294.9   219.4 / 205.7   167.4 / 156.4
-``clk`` skew, most less least (ps)    47.6 / 51.8     28.7 / 39.1     23.8 / 33.2
-``reg_clk`` insertion, mean (ps)      95.4 / 100.2    68.0 / 71.4     52.8 / 55.5
-Port registers, worst offset from     19.0 / 21.6     10.9 / 15.4     10.0 / 12.8
+``clk`` insertion, mean (ps)          199.8 / 188.2   150.8 / 142.1   125.1 / 118.3
+``clk`` skew, most less least (ps)    35.2 / 24.3     23.1 / 19.6     20.7 / 19.6
+``reg_clk`` insertion, mean (ps)      71.2 / 69.0     53.4 / 51.9     44.3 / 43.2
+Port registers, worst offset from     12.9 / 12.4     8.3 / 10.0      7.0 / 9.0
 the mean (ps)
-Macro clock pin slew, worst (ps)      33.2 / 32.3     23.3 / 22.4     18.4 / 17.4
-Register clock pin slew, worst (ps)   44.9 / 45.3     31.5 / 35.4     26.1 / 30.8
-Macro lead, least (ps)                24.2 / 26.1     19.6 / 20.8     16.5 / 16.2
-Macro lead, median (ps)               41.9 / 42.1     31.1 / 30.0     22.6 / 22.8
+Macro clock pin slew, worst (ps)      26.4 / 26.1     20.0 / 19.7     17.1 / 16.7
+Register clock pin slew, worst (ps)   47.7 / 45.7     40.1 / 33.3     38.6 / 27.7
+Macro lead, least (ps)                14.9 / 13.8     15.8 / 15.1     16.1 / 16.5
+Macro lead, median (ps)               38.0 / 35.4     30.2 / 29.3     25.9 / 25.7
 ====================================  ==============  ==============  ==============
 
-Each cell gives revision A, then revision B. With a lead target of 15 ps at the fast corner, the leads of revision
-A spread from -12.8 to 22.3 ps at FF and 177 hold cells stood on macro inputs. At 25 ps, with leaves hung up to
-three levels up the tree, no macro input misses hold after the tree, and the final layouts have no hold cell on a
-macro input. The ECO holds the nets into the macros while it repairs hold, for the same reason.
+Each cell gives revision A, then revision B. The insertion meets its targets within 2 ps and is about 110 ps less
+at SS than the RVT tree of commit fe69e0a gave (312.1 and 294.9 ps). The skew of revision A at SS, 35.2 ps, misses
+the 25 ps target. The macro leaves, hung up the tree after it is built, take load off the registers' branches and
+put it on the upper nets, so the placed tree's skew rises from the tree builder's 17 ps to about 36 ps before
+routing. A trial that builds the tree for the registers alone and hangs every macro leaf on it afterwards kept the
+routed skew of revision A at 30.6 ps, but its first detailed route left 113 violations, so it is not in the flow
+(run record Clock tree plan). No macro input has a hold cell in either final layout.
 
 Scan chains
 ~~~~~~~~~~~

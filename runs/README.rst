@@ -48,6 +48,14 @@ commit fe69e0a          A    signed off (4)   +31.3     0.0       +4.8      20  
 commit fe69e0a          B    signed off (2)   +34.3     0.0       +4.0      26        0      16,316    signoff_fe69e0a.rst
 commit 120c7b6          A    signed off (5)   +31.3     0.0       +4.8      20        0      16,353    signoff_fe69e0a.rst
 commit 120c7b6          B    signed off (3)   +34.3     0.0       +4.0      26        0      16,316    signoff_fe69e0a.rst
+outline f1, 3 threads   A    final            +22.9     0.0       +5.1      15        0      16,674    outline_arrangements.rst
+outline f1, 3 threads   B    final            +21.0     0.0       +5.3      33        0      16,617    outline_arrangements.rst
+outline f6, 3 threads   A    routed           --        --        --        5         0      --        outline_arrangements.rst
+outline f6, 3 threads   B    routed           --        --        --        19        123    --        outline_arrangements.rst
+commit e0650bc          A    final            +38.4     0.0       +3.7      11        0      16,459    signoff_e0650bc.rst
+commit e0650bc          B    final            +26.8     0.0       +5.1      9         0      16,503    signoff_e0650bc.rst
+commit e0650bc          A    signed off (6)   +42.2     0.0       +3.6      11        0      16,459    signoff_e0650bc.rst
+commit e0650bc          B    signed off (4)   +31.3     0.0       +4.5      9         0      16,503    signoff_e0650bc.rst
 ======================  ===  ===============  ========  ========  ========  ========  =====  ========  ========================
 
 The signed-off rows give sign-off's own figures: setup and hold at the worst corner and mode, on its own
