@@ -42,6 +42,35 @@ The project's own checks of the same layouts: utilization 59.85% (A) and 65.37% 
 models within their port budgets (the update inputs tightest, 80.4 and 82.6 ps to spare), and the committed views
 equal to the built ones. The routing stage's global route left 11 (A) and 9 (B) overflow markers, which stand open.
 
+Closure by class
+----------------
+
+Each class below was held on both revisions. The figures before are those of the sign-off runs of commit 120c7b6 on
+the old outline (run record Sign-off runs of commit fe69e0a), the figures after are those above and of the
+project's own checks, given as revision A / revision B.
+
+==========================  ==========================  ==========================  ==================================
+Class                       Before (old outline)        After                       What moved it
+==========================  ==========================  ==========================  ==================================
+Setup at SS, func (ps)      +31.3 / +34.3               +42.2 / +31.3               The new outline and the SLVT
+                                                                                    tree, not traced further
+Hold at FF (ps)             +4.8 / +4.0                 +3.6 / +4.5                 The ECO's 5 ps margin on the
+                                                                                    flow's extraction
+Scan shift setup at SS      +254.0 / +212.2             +215.0 / +185.0             Nothing binding
+(ps)
+Overflow before detailed    20 / 26                     11 / 9                      The outline and arrangement
+routing                                                                             (open, see above)
+Router violations           0 / 0                       0 / 0                       --
+Slew, capacitance, fanout   0 / 0 over                  0 / 0 over                  --
+Clock slew at register      under 60, passed            40.9 / 32.0 at TT           --
+pins (ps)
+Static drop, worst rail     1.19% / 1.31%               1.77% / 1.19%               Denser core, SLVT chain
+                                                                                    buffers in the row gap
+SLVT share                  14.64% / 8.81%              13.64% / 12.65%             SLVT tree buffers
+Hold cells on macro inputs  0 / 0                       0 / 0                       --
+Pin comparison              pass                        pass, 34 of 34 items        --
+==========================  ==========================  ==========================  ==================================
+
 Worst paths
 -----------
 
