@@ -131,8 +131,8 @@ gatesim: $(CELL_MODELS) $(SYNTH_DIR)/wadena_bpu.v
 
 # Run the testbench's short runs on each routed netlist from a random start and from all ones
 # The runs are those that take two minutes or less on the synthesized netlist, because the routed
-# netlist runs about half as fast. Set GATESIM_LAYOUTS to take the final layouts of a copy under
-# build/, such as build/snap.
+# netlist runs about half as fast. Set GATESIM_LAYOUTS to a folder under build/ that holds a copy of
+# both revisions' final layouts to run them instead.
 GATESIM_LAYOUTS ?= build
 GATESIM_ROUTED_STARTS := random:1 1
 GATESIM_ROUTED_RUNS := test=workload, test=core_reset, test=port_reset, test=both_resets, test=directed,
