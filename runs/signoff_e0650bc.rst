@@ -7,6 +7,12 @@ with the SLVT clock tree, and each passed a whole ``signoff run`` with ``--recor
 between change documents, run records and the view rules' list only. Both verdicts are SIGNOFF PASS with the
 die-area goals, and ``runs/signoff.csv`` holds their figures.
 
+A fresh clone of commit cb4f5d3 then ran ``make signoff`` end to end in its own empty build folder, in about 85
+minutes beside a CI run: both sign-off runs gave SIGNOFF PASS again, with the record check against
+``runs/signoff.csv`` passing, and every own check passed (pin comparison 34 of 34, SLVT, macro hold, routed checks,
+equivalence of both final netlists, four-state, scan shift, the testbench's short runs on both routed netlists in 232
+and 242 s, the timing models and the committed views). Its final DEF and GDS equal those of ``build/``.
+
 The layouts repeat exactly. ``make final`` was run three times at the pinned thread count of 8: once from the clock
 tree stage and twice from the floorplan. Each time the final DEF, database and GDS of both revisions had the same
 SHA-256 digest as the first.
