@@ -636,8 +636,8 @@ Signals route on M2 to M7 and clocks on M4 to M7. No signal wire or pin lies abo
 Power grid
 ----------
 
-The grid has supply rails on M1 and M2 along every row and a mesh of M8 and M9 straps above them, joined by via
-stacks. Each macro has a grid of its own that takes its M4 supply pins up to M9. The M9 straps are the block's
+The grid has supply rails on M1 and M2 along every row, M5 straps that collect them, and a mesh of M8 and M9
+straps above, joined by via stacks. Each macro has a grid of its own that takes its M4 supply pins up to M9. The M9 straps are the block's
 supply pins, and the chip's grid feeds the block through them.
 
 ==================  =====  ===========  ===========  ==============================================================
@@ -648,9 +648,10 @@ Rails               M1,    0.018        0.54         One on each row boundary, V
 Core straps         M9     0.8          4.32         Core height up to the notch, the first VDD strap 0.54 um
                                                      east of the core's west edge, each VSS strap 2.16 um east
                                                      of a VDD strap
-Core straps         M8     0.32         8.64         On rails of their own supply, the first VDD strap 1.35 um
-                                                     and the first VSS strap 5.40 um above the core's south edge,
-                                                     stopping 1.5 um short of each macro
+Core straps         M5     0.216        4.32         Centred under each M9 strap, over the rows
+Core straps         M8     0.16         4.32         Across the core outside the macro grids, the first VDD strap
+                                                     0.54 um above the core's south edge, each VSS strap 2.16 um
+                                                     above a VDD strap
 Macro straps        M5     0.12         2.16         Over each macro's M4 supply pins
 Macro straps        M8     0.4          2.16         Across each macro
 ==================  =====  ===========  ===========  ==============================================================
@@ -659,11 +660,15 @@ Each pitch is that of one supply, and the straps of the two supplies alternate. 
 own core edge, and the 16.128 um strip is not a whole number of M9 pitches, so the M9 straps of the two revisions
 stand at different x coordinates. The integration notes give both.
 
-The rails climb to M9 through stacks of one cut on each level from M2 to M9, wherever an M9 strap crosses a rail of
-its own supply. A single cut keeps each stack to about one track on every signal layer. The core M8 straps lie on
-rails of their own supply, so the same stacks join them to M9 at every crossing. On a macro, single-cut stacks join
-the M5 and M8 straps where they cross, and via arrays at a cut pitch of 0.114 um join the macro's M8 straps to the
-M9 straps. The macro grid has a halo of one site, so the rail stacks beside the macro stay in place.
+Each rail climbs to the M5 strap above it through a stack of one cut on each level from M2 to M5, wherever an M5
+strap crosses a rail of its own supply. The M5 straps climb to M9 only where a core M8 strap of the same supply
+crosses them, through arrays of three by two cuts on each level from M5 to M8 at a cut pitch of 0.08 um, and via
+arrays at a cut pitch of 0.114 um join the M8 straps to the M9 straps above. So M6 and M7, the upper signal layers,
+meet the core grid once every 4.32 um along each strap column, where stacks from every rail up to M9 met them every
+0.54 um and overflowed global routing over the tile rows (run record Overflow before detailed routing). On a macro,
+single-cut stacks join the M5 and M8 straps where they cross, and via arrays at a cut pitch of 0.114 um join the
+macro's M8 straps to the M9 straps. The macro grid has a halo of one site, so the rail stacks beside the macro stay
+in place.
 
 A table macro's current climbs to M8 only through the stacks at the crossings of its M5 and M8 straps. The macro
 M8 straps are therefore 2.16 um apart. At 4.32 um the 32 stacks that each supply had on a table macro caused 10 of
