@@ -50,7 +50,7 @@ step check_results make ROUTED=final check-results
 step check_slvt make ROUTED=final check-slvt
 OPEN_KEY=check_macro_hold step check_macro_hold make ROUTED=final check-macro-hold
 step check_pins make ROUTED=final check-pins
-OPEN_KEY=route_overflow step check_overflow make check-overflow
+step check_overflow make check-overflow
 step check_routed_fails_on_bad_input make ROUTED=final check-routed-bad
 
 # Hand-off views of both revisions against the committed ones, the timing models, and their bad inputs
