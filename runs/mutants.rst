@@ -64,13 +64,35 @@ pin differs during the clear.
 
 **Proof.** ``scripts/mutant_proof/clear_order.sby`` holds the original block, a second copy of table 1's row register
 with the mutated next value, and a second pair of table 1 macro models that it writes. The watched row is any row, held
-for the run. The proof shows that every read of table 1 after the first clear that follows a core reset finds the
-watched row equal in both designs, from any power-up state and under any inputs (``scan_en`` included). Auxiliary
-assertions say where the two rows may differ during a clear: only where one design has already cleared the row and
-the other still has to. Table 1's macros are read only by table 1's way match, so equal read data gives equal
-outputs. The token fields, the allocation throttle, the recent-allocation check and ``alloc_enable`` are cut to free
-values that both designs share, which only adds behaviour. The clock gates use a latch model of the ASAP7 cell, and
-``clk`` toggles at every solver step.
+for the run. Both designs start from one power-up state, in which the mutant's row register and watched row equal the
+original's and every other register holds any value. The assertions say that every read of table 1 after the first
+clear that follows a core reset finds the watched row equal in both designs. Auxiliary assertions say where the two
+rows may differ during a clear: only where one design has already cleared the row and the other still has to. The
+token fields, the allocation throttle, the recent-allocation check and ``alloc_enable`` are cut to free values that
+both designs share, which only adds behaviour. Every input is free, ``scan_en`` and ``reg_clk`` included. The clock
+gates use a latch model of the ASAP7 cell, and ``clk`` toggles at every solver step.
+
+**One-row models.** The bit-level engines turn each macro model into flip-flops, which gives this miter 33,428 state
+bits. The tasks ``pdr_watched``, ``prove_watched`` and ``fault_watched`` therefore read
+``scripts/mutant_proof/watched_regfile_128x64.sv`` and ``watched_ram_64x256.sv`` in place of the macro models. Each
+keeps one held row, written as the macro writes it, and returns a value that is cut free at every step for a read of
+any other row. The miter ties table 1's four models to the watched row. The one-row models allow every behaviour of
+the full models and more, so an assertion that holds with them holds with the full models too. The miter then has
+957 state bits.
+
+**What is proved.** ``clear_order.sby prove_watched`` passed with z3 in 154 s. Its base case and its induction step
+both hold at 16 steps, and together they prove the assertions for runs of any length. The proof covers every power-up
+state, every input sequence at the ports and every row of table 1, at every read of table 1 after the first clear
+that follows a core reset. It compares table 1's contents and not the outputs. Table 1's macros are read only by
+table 1's way match, so equal read data gives equal outputs, but that step was read from the RTL and not run.
+
+**Fault runs.** With ``FAULT`` set, the mutant's row register flips bit 2 in update writes too. The ``fault`` task
+cannot fail at 16 steps. That is 8 ``clk`` cycles, while the clear alone takes 128 cycles after the reset, so its
+base case never reaches a state in which the designs are compared. Its base case passes, its induction step fails, and
+sby reports UNKNOWN. The earlier record gave this result as a failure, which it is not. ``fault_watched`` runs ABC's
+``bmc3`` to 320 steps on the one-row models instead. It failed at step 263, after the clear and one update write, and
+z3 confirmed the trace. The assertions that failed are the two that hold the rows equal outside a clear and the two
+that allow a difference only while a row is still to be cleared.
 
 **What is not covered.** The first base case that the solver returned starts inside a clear at power-up (row 126),
 with ``rst_n`` low from the first cycle. The last clear writes differ (row 127 against row 123), a request is
@@ -97,17 +119,32 @@ suggested ``chosen_after_reset``.
 
 **Proof.** ``scripts/mutant_proof/checkpoint_flag.sby`` holds the original block, a second copy of the flag with the
 mutated next value, and a second checkpoint store written with the mutant's enables. The watched entry is any entry,
-held for the run. The proof shows that every restore after the first clear that follows a core reset loads the same
-word in both designs. Auxiliary assertions hold the entry equal in both designs after that clear, hold the entry of the
-current ID at the history state while no write is owed, and keep the clear's entries and the history registers at
-zero while a clear runs. Both stores are read in the same cycles, so equal words at every restore give equal history
-registers and equal outputs. The next values of the folds are cut to free values, which only adds behaviour.
+held for the run. Both designs start from one power-up state, in which the mutant's flag, watched entry and read data
+equal the original's. The assertions say that every restore after the first clear that follows a core reset loads
+the same word in both designs. Auxiliary assertions hold the entry equal in both designs after that clear, hold the
+entry of the current ID at the history state while no write is owed, and keep the clear's entries and the history
+registers at zero while a clear runs. Both stores are read in the same cycles, so equal words at every restore give
+equal history registers. The next values of the folds are cut to free values, which only adds behaviour. The
+one-row tasks read the one-entry store model described for mutant 19, tied to the watched entry, which brings the
+miter from 68,763 to 4,975 state bits.
 
 ``scan_en`` is held at 0. In the first run it was free, and an auxiliary assertion failed with ``scan_en`` high: the clock
 gates then pass every edge, so the history registers advance without an append and without setting ``dirty``, and
 the mutant stores that state where the original does not. Sign-off's ``[[inserted]]`` table holds ``scan_en`` at 0,
 and the interface gives it as 0 in functional mode, so no testbench case drives it high. Whether that difference
 reaches the ports was not run.
+
+**What is proved.** ``checkpoint_flag.sby prove_watched`` passed with z3 in 568 s, base case and induction step at 16
+steps. The proof covers every power-up state, every input sequence with ``scan_en`` at 0 and every checkpoint entry,
+at every restore after the first clear that follows a core reset. It compares the restored words and not the
+outputs. Equal words give equal history registers and so equal outputs, but that step was read from the RTL and not
+run.
+
+**Fault runs.** With ``FAULT`` set, the mutant's flag is held low, so that it never writes a checkpoint. As for
+mutant 19, the ``fault`` task cannot fail at 16 steps and ended UNKNOWN. ``fault_watched`` runs ABC's ``bmc3`` to 320
+steps. It failed at step 263, after the clear and the first append, on the assertion that holds the watched entry
+equal in both designs, and the simulator's replay of the trace failed on the same assertion. z3 had not replayed the
+same trace after 26 minutes in a first run, which was then stopped, so the task now replays it in the simulator.
 
 **What is not covered.** Before the first reset the history registers and the store start from any values, and the
 mutant's extra writes can change an entry that a restore loads before the reset is applied. The interface requires
@@ -117,31 +154,54 @@ clear. Like the power-up case of mutant 19, this was read from the RTL and not r
 Results
 -------
 
-================================================================  ======  ================================================
-Run                                                               Mutant  Result
-================================================================  ======  ================================================
-Equivalence tool, mode reset, ``unset_registers`` fixed, 900 s    95      exit 2, no relation found, 875 s
-Equivalence tool, mode reset, ``chosen_after_reset``, 1800 s      95      exit 2, no relation found, 1429 s
-Equivalence tool, mode reset, ``chosen_after_reset``, 1800 s      19      exit 2, no relation found, 1510 s
-``clear_order.sby quick``, k-induction, Yices                     19      PASS, depth 16 steps, 117 s
-``checkpoint_flag.sby quick``, k-induction, Yices                 95      PASS, depth 16 steps, 360 s
-``clear_order.sby prove``, k-induction, z3                        19      induction PASS in 66 s; base case stopped
-``checkpoint_flag.sby prove``, k-induction, z3                    95      not run
-``clear_order.sby fault``, row flipped in update writes           19      FAIL, induction, as required
-``checkpoint_flag.sby fault``, flag held low                      95      not run
-================================================================  ======  ================================================
+Each run below is one task of a miter, started with
+``PROOF_JOBS=1 scripts/mutant_proof/run_proofs.sh OUT TASK MITER``. It ran one solver process at a time, with at most
+three processes side by side, under sby's limit of 3600 s. The two ``prove`` runs came last and had shorter limits,
+which the table gives. ``clear_order prove`` ran its base case and induction step side by side (``PROOF_JOBS=2``). A
+depth of 16 solver steps is 8 ``clk`` cycles, because the clock toggles at every step. A run that ended without PASS
+decides nothing.
 
-Each run of the equivalence tool reported 14,018 registers without a partner, most of them the flattened macro
-models, and ended at its budget. The checker gives no sequential proof of these two designs.
-A depth of 16 solver steps is 8 ``clk`` cycles, because the clock toggles at every step. The ``fault`` task of each
-miter builds a wrong mutant (table 1's row flipped in update writes too, or the checkpoint flag held low) and must
-fail, which shows that the assertions can fail. Run them with
-``scripts/mutant_proof/run_proofs.sh build/mutants/proof prove`` (or ``quick``, ``fault``).
+=================================  ======  ====================================  ====================================
+Run                                Mutant  Engine and depth                      Result
+=================================  ======  ====================================  ====================================
+Equivalence tool                   95      reset, ``unset_registers`` fixed      exit 2, no relation, 875 s of 900
+Equivalence tool                   95      reset, ``chosen_after_reset``         exit 2, no relation, 1429 s of 1800
+Equivalence tool                   19      reset, ``chosen_after_reset``         exit 2, no relation, 1510 s of 1800
+``clear_order quick``              19      smtbmc, Yices, k-induction, 16 steps  PASS, 149 s
+``clear_order prove_watched``      19      smtbmc, z3, k-induction, 16 steps     PASS, 154 s
+``clear_order pdr``                19      ABC ``pdr``, full models              TIMEOUT at 3600 s, 1 of 9 proved
+``clear_order pdr_watched``        19      ABC ``pdr``, one-row models           TIMEOUT at 3600 s, 3 of 9 proved
+``clear_order prove``              19      smtbmc, z3, k-induction, 16 steps     stopped at 1500 s, base case step 12
+``clear_order bmc``                19      smtbmc, z3, 16 steps                  not run
+``clear_order fault``              19      smtbmc, Yices, k-induction, 16 steps  UNKNOWN, induction failed, 216 s
+``clear_order fault_watched``      19      ABC ``bmc3``, 320 steps, z3 replay    FAIL at step 263, 1169 s
+``checkpoint_flag quick``          95      smtbmc, Yices, k-induction, 16 steps  PASS, 417 s
+``checkpoint_flag prove_watched``  95      smtbmc, z3, k-induction, 16 steps     PASS, 568 s
+``checkpoint_flag pdr``            95      ABC ``pdr``, full models              TIMEOUT at 3600 s, 4 of 13 proved
+``checkpoint_flag pdr_watched``    95      ABC ``pdr``, one-row models           TIMEOUT at 3600 s, 4 of 13 proved
+``checkpoint_flag prove``          95      smtbmc, z3, k-induction, 16 steps     stopped at 2400 s, base case step 10
+``checkpoint_flag bmc``            95      smtbmc, z3, 16 steps                  not run
+``checkpoint_flag fault``          95      smtbmc, Yices, k-induction, 16 steps  UNKNOWN, induction failed, 277 s
+``checkpoint_flag fault_watched``  95      ABC ``bmc3``, 320 steps, z3 replay    stopped at 1912 s in the replay
+``checkpoint_flag fault_watched``  95      ABC ``bmc3``, 320 steps, simulation   FAIL at step 263, 358 s
+=================================  ======  ====================================  ====================================
 
-The z3 base case of ``clear_order.sby`` had checked 13 of its 16 steps after 47 minutes, when it was stopped. The
-Yices runs decided both base cases and both induction steps. The z3 runs are still owed: the whole ``prove`` task of
-both miters and the ``fault`` task of ``checkpoint_flag.sby``.
+The two ``prove_watched`` runs are the unbounded proofs. Both base cases and both induction steps passed with z3, on
+models that allow every behaviour of the full macro models. The ``quick`` runs pass the same assertions on the full
+models with Yices, which the project does not take as a proof on its own. ABC's PDR left most assertions open on
+both kinds of model within the hour. The ``fault`` tasks cannot fail, as the mutant sections explain, and
+``fault_watched`` shows on each miter that a planted difference fails the assertions.
 
-Both mutants stay listed as open survivors of sign-off's check. What is proved is equality after the first clear that
-follows a core reset, for mutant 95 with ``scan_en`` at 0. What stays open is the power-up window before that clear,
-mutant 95 with ``scan_en`` high, and the z3 runs above.
+The two full-model ``prove`` runs ended undecided. In ``clear_order prove`` the induction step passed in 76 s, and
+the base case was checking step 12 when the limit stopped it. In ``checkpoint_flag prove`` the base case was checking
+step 10 at its limit, and the induction step, queued behind it, never started. In an earlier run the z3 base case of
+``clear_order prove`` had checked 13 of its 16 steps after 47 minutes. The ``bmc`` task checks the same 16 steps as
+that base case, so it was not run. Each run of the equivalence tool reported 14,018 registers without a partner,
+most of them the flattened macro models, and ended at its budget, so the checker gives no sequential proof of these
+two designs.
+
+Both mutants stay listed as open survivors of sign-off's check, because neither proof reaches the ports from every
+power-up state. What is proved, with z3, is that table 1's rows (mutant 19) and the restored checkpoint words
+(mutant 95, with ``scan_en`` at 0) are equal in both designs at every read after the first clear that follows a core
+reset. What stays open is the power-up window before that clear, mutant 95 with ``scan_en`` high, and the step from
+equal reads to equal outputs, which was read from the RTL and not run.

@@ -4,6 +4,7 @@ module checkpoint_flag_miter
   import bpu_pkg::*;
 #(
   parameter bit FAULT = 1'b0,
+  parameter bit WATCHED_MODELS = 1'b0,
   parameter int TAGGED_TABLES = 11,
   localparam int STATE_BITS = history_state_bits(TAGGED_TABLES)
 ) (
@@ -106,9 +107,24 @@ module checkpoint_flag_miter
   logic [CHECKPOINT_BITS-1:0] mutant_entry;
   logic [CHECKPOINT_BITS-1:0] original_read_data;
 
-  assign original_entry = {dut.u_history.u_ckpt_ram.u_macro_high.memory[entry],
-                           dut.u_history.u_ckpt_ram.u_macro_low.memory[entry]};
-  assign mutant_entry = {u_mutant_ram.u_macro_high.memory[entry], u_mutant_ram.u_macro_low.memory[entry]};
+  // WATCHED_MODELS selects the one-entry macro models, which keep the bit-level engines small.
+  if (WATCHED_MODELS) begin : g_watched
+    // Tie the checkpoint stores' one-entry models to the watched entry
+    always_comb begin
+      assume (dut.u_history.u_ckpt_ram.u_macro_high.watched_entry == entry);
+      assume (dut.u_history.u_ckpt_ram.u_macro_low.watched_entry == entry);
+      assume (u_mutant_ram.u_macro_high.watched_entry == entry);
+      assume (u_mutant_ram.u_macro_low.watched_entry == entry);
+    end
+
+    assign original_entry = {dut.u_history.u_ckpt_ram.u_macro_high.watched,
+                             dut.u_history.u_ckpt_ram.u_macro_low.watched};
+    assign mutant_entry = {u_mutant_ram.u_macro_high.watched, u_mutant_ram.u_macro_low.watched};
+  end else begin : g_full
+    assign original_entry = {dut.u_history.u_ckpt_ram.u_macro_high.memory[entry],
+                             dut.u_history.u_ckpt_ram.u_macro_low.memory[entry]};
+    assign mutant_entry = {u_mutant_ram.u_macro_high.memory[entry], u_mutant_ram.u_macro_low.memory[entry]};
+  end
   assign original_read_data = dut.u_history.restore_word;
 
   // Start both designs in one state

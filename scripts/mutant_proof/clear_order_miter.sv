@@ -3,7 +3,8 @@
 module clear_order_miter
   import bpu_pkg::*;
 #(
-  parameter bit FAULT = 1'b0
+  parameter bit FAULT = 1'b0,
+  parameter bit WATCHED_MODELS = 1'b0
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -115,10 +116,26 @@ module clear_order_miter
   logic [MACRO_BITS-1:0] mutant_low;
   logic [MACRO_BITS-1:0] mutant_high;
 
-  assign original_low = dut.g_table[0].u_table.u_regfile_low.u_macro.memory[row];
-  assign original_high = dut.g_table[0].u_table.u_regfile_high.u_macro.memory[row];
-  assign mutant_low = u_mutant_low.u_macro.memory[row];
-  assign mutant_high = u_mutant_high.u_macro.memory[row];
+  // WATCHED_MODELS selects the one-row macro models, which keep the bit-level engines small.
+  if (WATCHED_MODELS) begin : g_watched
+    // Tie table 1's one-row models to the watched row
+    always_comb begin
+      assume (dut.g_table[0].u_table.u_regfile_low.u_macro.watched_row == row);
+      assume (dut.g_table[0].u_table.u_regfile_high.u_macro.watched_row == row);
+      assume (u_mutant_low.u_macro.watched_row == row);
+      assume (u_mutant_high.u_macro.watched_row == row);
+    end
+
+    assign original_low = dut.g_table[0].u_table.u_regfile_low.u_macro.watched;
+    assign original_high = dut.g_table[0].u_table.u_regfile_high.u_macro.watched;
+    assign mutant_low = u_mutant_low.u_macro.watched;
+    assign mutant_high = u_mutant_high.u_macro.watched;
+  end else begin : g_full
+    assign original_low = dut.g_table[0].u_table.u_regfile_low.u_macro.memory[row];
+    assign original_high = dut.g_table[0].u_table.u_regfile_high.u_macro.memory[row];
+    assign mutant_low = u_mutant_low.u_macro.memory[row];
+    assign mutant_high = u_mutant_high.u_macro.memory[row];
+  end
 
   // Start both designs in one state
   logic started = 1'b0;
