@@ -406,7 +406,7 @@ check-results-$(1): $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)
 	    $$(foreach report,$$^,--timing $$(report))
 
 signoff-$(1): final-$(1)
-	$(SIGNOFF) run -j $(THREADS) signoff/wadena_bpu_$(1).toml --out build/flow/signoff/$(1)
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/wadena_bpu_$(1).toml --out build/flow/signoff/$(1)
 endef
 
 $(foreach rev,$(REVS),$(eval $(call routed_checks,$(rev))))
@@ -446,8 +446,10 @@ check-routed-bad: $(BUILD)/a/$(ROUTED).odb
 # Rebuild both revisions to GDS, run the sign-off on each, one at a time, and the own checks
 # The checks cover equivalence, the four-state run, the scan shift and the testbench's short runs
 # of the final netlists, the timing models against the port budgets, and the committed views.
+# SIGNOFF_FLAGS=--release runs the sign-off with the release bars.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) final
 	$(MAKE) views
-	$(MAKE) -k signoff-a signoff-b check-pins check-slvt check-macro-hold check-routed check-results \
+	$(MAKE) -k signoff-a signoff-b check-overflow check-pins check-slvt check-macro-hold check-routed check-results \
 	    checks gatesim-routed timing-model views-check
