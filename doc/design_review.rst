@@ -190,9 +190,10 @@ revisions first passed sign-off. It corrected rows 2, 5 and 12 above and added f
      - The final layouts still had 20 (A) and 26 (B) global routing overflow markers, so detailed routing started on
        an overflowing route. At the denser outline this grows.
      - Detailed routing starts only from a global route with no overflow, which is fixed at its cause.
-     - The overflow of the tree stage (``make congestion-tree``) and of the routing stage, in the run records.
-       Still open: the kept arrangement leaves a few markers of one or two tracks (run record Outline at the
-       utilization targets), and the README lists the figure.
+     - The routing stage's overflow before detailed routing, which ``make check-overflow`` holds to zero, in the
+       run records. The rails now climb to M5 straps, and the grid meets M6 once every 4.32 um along each strap
+       column; both revisions start detailed routing with no overflow (run record Overflow before detailed
+       routing).
    * - 14
      - medium
      - The ``clk`` tree's mean insertion was about 312 ps at SS on a block about 230 um across, and skew at SS was
@@ -200,14 +201,16 @@ revisions first passed sign-off. It corrected rows 2, 5 and 12 above and added f
      - The tree is planned: buffer choice, root, levels and the macros' early leaves, with insertion and skew
        measured per corner by the project's clock report.
      - The clock reports of both final layouts at SS, TT and FF, the specification's section Clock tree, and the
-       run record Clock tree plan. Revision A's skew at SS, 35.2 ps, still misses the target.
+       run record Clock tree plan. The skew at SS, 34.9 ps (A) and 29.0 ps (B), still misses the target.
    * - 15
      - medium
      - Two mutants (a changed row order of table 1's clear, a checkpoint write flag held high) survive and were only
        argued equivalent.
      - A test that kills each mutant, or a proof of equivalence by the equivalence tool. An equivalence that is
        only argued stays open.
-     - The run record Mutants after the sign-off runs.
+     - The run record Mutants after the sign-off runs. Unbounded proofs with the open tools hold both mutants equal
+       from the first clear after a core reset on, for any power-up state (mutant 95 with ``scan_en`` at 0); the
+       window before that clear is not proved, so both stay open.
    * - 16
      - low
      - The README's layout picture showed the routing over everything, so the tiles, channels and placement could

@@ -8,8 +8,8 @@ micro-BTB. The port behaviour is in the Wadena-BPU interface document, and the f
 are in the Wadena-BPU specification.
 
 Each figure below is given once, with the file or report that it comes from, so that you can read it again from a
-newer build. The figures in this revision of the notes come from the final layouts of commit e0650bc, which passed
-sign-off (run record Sign-off at the specified outline).
+newer build. The figures in this revision of the notes come from the final layouts of the flow at commit 6b7bcee,
+which passed sign-off (run record Release 1.0).
 
 Revisions
 ---------
@@ -115,11 +115,11 @@ over its M9 straps with 2.5 mW added for each macro, is in each revision's sign-
 ==========  ==============  ==============
 Rail        Revision A      Revision B
 ==========  ==============  ==============
-VDD         1.60%           1.19%
-VSS         1.77%           1.16%
+VDD         1.23%           1.19%
+VSS         1.12%           1.09%
 ==========  ==============  ==============
 
-Your grid's share is therefore the 2% limit less the larger of the two, which is 0.23% of the supply at the block's
+Your grid's share is therefore the 2% limit less the larger of the two, which is 0.77% of the supply at the block's
 straps in revision A and 0.81% in revision B. The figures rest on the macros' Liberty power, so they are estimates.
 
 Clocks
@@ -148,10 +148,10 @@ extracted wires. Each revision's tree is built afresh, so their figures differ.
 ================  ==========================  ==========================  ==========================
 Revision, clock   SS (min, mean, max)         TT (min, mean, max)         FF (min, mean, max)
 ================  ==========================  ==========================  ==========================
-A, ``clk``        179.0, 199.8, 214.3 ps      137.0, 150.8, 160.1 ps      113.1, 125.1, 133.8 ps
-B, ``clk``        175.8, 188.2, 200.1 ps      132.1, 142.1, 151.8 ps      108.8, 118.3, 128.3 ps
-A, ``reg_clk``    70.2, 71.2, 72.7 ps         52.4, 53.4, 55.0 ps         43.3, 44.3, 45.9 ps
-B, ``reg_clk``    64.2, 69.0, 71.0 ps         48.1, 51.9, 53.6 ps         39.6, 43.2, 44.6 ps
+A, ``clk``        179.7, 197.0, 214.6 ps      136.1, 148.3, 162.7 ps      113.0, 122.4, 136.3 ps
+B, ``clk``        178.1, 191.3, 207.0 ps      134.1, 143.5, 154.2 ps      108.9, 118.7, 128.8 ps
+A, ``reg_clk``    72.4, 73.4, 75.6 ps         54.2, 55.2, 57.2 ps         44.7, 45.8, 47.6 ps
+B, ``reg_clk``    70.1, 71.2, 73.0 ps         52.3, 53.4, 55.4 ps         43.2, 44.2, 46.5 ps
 ================  ==========================  ==========================  ==========================
 
 The timing models carry the insertion as the clock tree paths of their clock pins, so your timer takes it into
@@ -162,7 +162,7 @@ which is the mean insertion after the edge reaches the ``clk`` pin.
 ``make timing-model`` holds each revision's SS model to these budgets. For every port it reads the model's setup or
 clock-to-output arc, adds or takes off the mean insertion at SS, and compares the result with the time that the
 constraints leave inside the block. It also checks that every port of the constraints and of the pin list has its
-pin and its arc in the model. The tightest group is the update inputs, with 80.4 ps (A) and 82.6 ps (B) to spare
+pin and its arc in the model. The tightest group is the update inputs, with 70.5 ps (A) and 65.5 ps (B) to spare
 against their 356 ps.
 
 Resets

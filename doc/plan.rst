@@ -10,8 +10,8 @@ highest confidence provides the prediction.
 
 The block is one flat hard macro in ASAP7 at 1.175 GHz (851 ps at SS, 0.63 V, 100 C) with 26 SRAM macros. The
 requirements estimate about 78,000 placed cells. The full design at 11 tagged tables places about 45,000, and that is
-the planned size: sign-off counted 44,728 placed cells in revision A and 45,719 in revision B on the final layouts of
-commit e0650bc (run record Sign-off at the specified outline). Two revisions, A and B, are built from one frozen netlist. What you see at the ports and
+the planned size: sign-off counted 44,910 placed cells in revision A and 44,792 in revision B on the final layouts of
+the flow at commit 6b7bcee (run record Release 1.0). Two revisions, A and B, are built from one frozen netlist. What you see at the ports and
 registers is specified in the interface document (Wadena-BPU interface), which takes precedence for port behaviour.
 This document gives the function exactly enough to build the reference model from, then the implementation,
 floorplan and clocking.
@@ -488,13 +488,13 @@ Die area on the notched outline   29,056.803 um2          26,731.468 um2
 Core margin                       2.16 um                 2.16 um
 Core on the notched outline       27,502.6 um2            25,247.0 um2
 Utilization target                60% +/- 0.5             65% +/- 0.5
-Utilization after placement       58.88%                  64.12%
-Utilization of the final layout   59.85%                  65.37%
+Utilization after placement       59.25%                  64.27%
+Utilization of the final layout   59.90%                  65.20%
 ================================  ======================  ======================
 
 The strip is 16.128 um wide and 2,325.335 um2 in area, 8.0027% of revision A's die area. The core is the die inset
 by the margin on every edge, the notch's two edges included. Utilization counts cells, taps and macros over that
-core. The placed and final figures are those of the layouts of commit e0650bc.
+core. The placed and final figures are those of the layouts of the flow at commit 6b7bcee.
 
 Sizing
 ~~~~~~
@@ -648,8 +648,8 @@ Rails               M1,    0.018        0.54         One on each row boundary, V
 Core straps         M9     0.8          4.32         Core height up to the notch, the first VDD strap 0.54 um
                                                      east of the core's west edge, each VSS strap 2.16 um east
                                                      of a VDD strap
-Core straps         M5     0.216        4.32         Centred under each M9 strap, over the rows
-Core straps         M8     0.16         4.32         Across the core outside the macro grids, the first VDD strap
+Core straps         M5     0.12         4.32         Centred under each M9 strap, over the rows
+Core straps         M8     0.32         4.32         Across the core outside the macro grids, the first VDD strap
                                                      0.54 um above the core's south edge, each VSS strap 2.16 um
                                                      above a VDD strap
 Macro straps        M5     0.12         2.16         Over each macro's M4 supply pins
@@ -660,10 +660,10 @@ Each pitch is that of one supply, and the straps of the two supplies alternate. 
 own core edge, and the 16.128 um strip is not a whole number of M9 pitches, so the M9 straps of the two revisions
 stand at different x coordinates. The integration notes give both.
 
-Each rail climbs to the M5 strap above it through a stack of one cut on each level from M2 to M5, wherever an M5
-strap crosses a rail of its own supply. The M5 straps climb to M9 only where a core M8 strap of the same supply
-crosses them, through arrays of three by two cuts on each level from M5 to M8 at a cut pitch of 0.08 um, and via
-arrays at a cut pitch of 0.114 um join the M8 straps to the M9 straps above. So M6 and M7, the upper signal layers,
+Each rail climbs to the M5 strap above it through a stack from M2 to M5 (three cuts on V2, two on V3 and V4),
+wherever an M5 strap crosses a rail of its own supply. The M5 straps climb to M9 only where a core M8 strap of the
+same supply crosses them, through arrays of four cuts on each level from M5 to M8 at a cut pitch of 0.078 um, and
+via arrays at a cut pitch of 0.114 um join the M8 straps to the M9 straps above. So M6 and M7, the upper signal layers,
 meet the core grid once every 4.32 um along each strap column, where stacks from every rail up to M9 met them every
 0.54 um and overflowed global routing over the tile rows (run record Overflow before detailed routing). On a macro,
 single-cut stacks join the M5 and M8 straps where they cross, and via arrays at a cut pitch of 0.114 um join the
@@ -676,8 +676,8 @@ the 14.5 mV of the worst drop in the run record Second sign-off run of revision 
 
 The feed points are the chip grid's connections onto the M9 straps, so their pitch is the M9 pitch, 4.32 um for
 each supply. The static drop must stay within 2% of the supply on each rail, with 2.5 mW added for each macro and
-the block fed over its M9 straps. The sign-off runs of the layouts of commit e0650bc measured 1.60% on VDD and 1.77% on VSS in revision A, at clock
-buffers of the macro chains in the row gap, and 1.19% and 1.16% in revision B.
+the block fed over its M9 straps. Sign-off's drop check on the final layouts of the flow at commit 6b7bcee measured
+1.23% on VDD and 1.12% on VSS in revision A, and 1.19% and 1.09% in revision B.
 
 Clock tree
 ----------
@@ -711,33 +711,34 @@ early, so that these nets need no hold buffers. Each macro clock pin leads the e
 inputs it captures, with a target of 25 ps at the fast corner, where hold binds. P1's address path absorbs the lead,
 and the macro read in P2 gains it. For each pin the tree stage tries its own leaf as a ``BUFx12f`` or a ``BUFx6f``,
 and the leaf hung one to four levels up the tree through a ``BUFx6f`` or a ``BUFx2``. The first buffer of such a chain
-stands beside the upper net's driver and the rest beside the leaf, so that the long wire down to the macro loads the
-chain and not the trunk. The stage keeps the option whose lead is nearest the target. Each choice moves the arrival
+stands 4 um from the upper net's driver toward the leaf and the rest beside the leaf, so that the long wire down to
+the macro loads the chain and not the trunk. Beside the driver itself, eight first buffers and the root buffer drew
+up to 2.7% of static drop from one pair of rails (run record Overflow before detailed routing). The stage keeps the option whose lead is nearest the target. Each choice moves the arrival
 at the registers near it, so the choice is made twice over all pins. Hold repair then pads only the ends that still
 miss.
 
 Measured tree
 ~~~~~~~~~~~~~
 
-The clock reports of the final layouts of commit e0650bc, on extracted wires:
+The clock reports of the final layouts of the flow at commit 6b7bcee, on extracted wires:
 
 ====================================  ==============  ==============  ==============
 Figure                                SS              TT              FF
 ====================================  ==============  ==============  ==============
-``clk`` insertion, mean (ps)          199.8 / 188.2   150.8 / 142.1   125.1 / 118.3
-``clk`` skew, most less least (ps)    35.2 / 24.3     23.1 / 19.6     20.7 / 19.6
-``reg_clk`` insertion, mean (ps)      71.2 / 69.0     53.4 / 51.9     44.3 / 43.2
-Port registers, worst offset from     12.9 / 12.4     8.3 / 10.0      7.0 / 9.0
+``clk`` insertion, mean (ps)          197.0 / 191.3   148.3 / 143.5   122.4 / 118.7
+``clk`` skew, most less least (ps)    34.9 / 29.0     26.6 / 20.2     23.3 / 20.0
+``reg_clk`` insertion, mean (ps)      73.4 / 71.2     55.2 / 53.4     45.8 / 44.2
+Port registers, worst offset from     17.3 / 13.2     12.1 / 9.2      9.3 / 6.5
 the mean (ps)
-Macro clock pin slew, worst (ps)      26.4 / 26.1     20.0 / 19.7     17.1 / 16.7
-Register clock pin slew, worst (ps)   47.7 / 45.7     40.1 / 33.3     38.6 / 27.7
-Macro lead, least (ps)                14.9 / 13.8     15.8 / 15.1     16.1 / 16.5
-Macro lead, median (ps)               38.0 / 35.4     30.2 / 29.3     25.9 / 25.7
+Macro clock pin slew, worst (ps)      25.7 / 26.9     19.0 / 20.0     16.1 / 16.9
+Register clock pin slew, worst (ps)   48.8 / 48.0     38.9 / 35.9     34.7 / 30.1
+Macro lead, least (ps)                17.0 / 27.8     15.4 / 23.3     14.2 / 19.3
+Macro lead, median (ps)               34.8 / 39.6     27.9 / 30.9     24.3 / 26.6
 ====================================  ==============  ==============  ==============
 
 Each cell gives revision A, then revision B. The insertion meets its targets within 2 ps and is about 110 ps less
-at SS than the RVT tree of commit fe69e0a gave (312.1 and 294.9 ps). The skew of revision A at SS, 35.2 ps, misses
-the 25 ps target. The macro leaves, hung up the tree after it is built, take load off the registers' branches and
+at SS than the RVT tree of commit fe69e0a gave (312.1 and 294.9 ps). The skew at SS, 34.9 ps in revision A and 29.0
+ps in revision B, misses the 25 ps target, and so does revision A's at TT. The macro leaves, hung up the tree after it is built, take load off the registers' branches and
 put it on the upper nets, so the placed tree's skew rises from the tree builder's 17 ps to about 36 ps before
 routing. A trial that builds the tree for the registers alone and hangs every macro leaf on it afterwards kept the
 routed skew of revision A at 30.6 ps, but its first detailed route left 113 violations, so it is not in the flow

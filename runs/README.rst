@@ -56,6 +56,20 @@ commit e0650bc          A    final            +38.4     0.0       +3.7      11  
 commit e0650bc          B    final            +26.8     0.0       +5.1      9         0      16,503    signoff_e0650bc.rst
 commit e0650bc          A    signed off (6)   +42.2     0.0       +3.6      11        0      16,459    signoff_e0650bc.rst
 commit e0650bc          B    signed off (4)   +31.3     0.0       +4.5      9         0      16,503    signoff_e0650bc.rst
+grid variant v1, 3 thr  A    final            +11.9     0.0       +6.1      1         0      --        route_overflow.rst
+grid variant v1, 3 thr  B    final            +26.4     0.0       +5.3      0         0      --        route_overflow.rst
+grid variant v3, 3 thr  A    final            +40.7     0.0       +4.2      0         0      --        route_overflow.rst
+grid variant v3, 3 thr  B    final            +25.2     0.0       +5.3      0         0      --        route_overflow.rst
+grid variant v4, 3 thr  A    final            +35.7     0.0       +5.0      0         0      --        route_overflow.rst
+grid variant v4, 3 thr  B    final            +33.1     0.0       +5.2      0         0      --        route_overflow.rst
+grid variant w1         A    final            +28.9     0.0       +5.0      0         0      --        route_overflow.rst
+grid variant w1         B    final            +19.9     0.0       +6.3      0         0      --        route_overflow.rst
+grid variant w2         A    final            +27.4     0.0       +5.4      0         0      --        route_overflow.rst
+grid variant w2         B    final            +31.1     0.0       +5.1      0         0      --        route_overflow.rst
+commit 6b7bcee          A    final            +31.6     0.0       +5.3      0         0      16,475    route_overflow.rst
+commit 6b7bcee          B    final            +26.5     0.0       +5.0      0         0      16,461    route_overflow.rst
+commit e955b01          A    signed off (7)   +36.1     0.0       +3.1      0         0      16,475    release_1_0.rst
+commit e955b01          B    signed off (5)   +34.6     0.0       +4.9      0         0      16,461    release_1_0.rst
 ======================  ===  ===============  ========  ========  ========  ========  =====  ========  ========================
 
 The signed-off rows give sign-off's own figures: setup and hold at the worst corner and mode, on its own

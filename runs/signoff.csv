@@ -4,34 +4,34 @@ wadena_bpu_a,bench_cycles,4000
 wadena_bpu_a,bench_updates_per_cycle,1
 wadena_bpu_a,bench_workload_end_ns,3915.45
 wadena_bpu_a,bench_workload_start_ns,511.451
-wadena_bpu_a,cell_area_um2,6367.65
+wadena_bpu_a,cell_area_um2,6383.4
 wadena_bpu_a,core_area_um2,30149.3
 wadena_bpu_a,die_area_um2,31706
 wadena_bpu_a,excepted_endpoints,1096
 wadena_bpu_a,exceptions,18
-wadena_bpu_a,hold_slack_ns,0.003596
+wadena_bpu_a,hold_slack_ns,0.003074
 wadena_bpu_a,max_delays_ns,0.851
 wadena_bpu_a,period_ns,0.851
-wadena_bpu_a,power_mw,244.244
-wadena_bpu_a,setup_slack_ns,0.042152
+wadena_bpu_a,power_mw,244.42
+wadena_bpu_a,setup_slack_ns,0.036105
 wadena_bpu_a,synth_cells,39253
 wadena_bpu_a,timed_endpoints,32564
-wadena_bpu_a,wire_length_um,524034
+wadena_bpu_a,wire_length_um,522068
 wadena_bpu_b,bench_blocks_per_cycle,1
 wadena_bpu_b,bench_cycles,4000
 wadena_bpu_b,bench_updates_per_cycle,1
 wadena_bpu_b,bench_workload_end_ns,3915.45
 wadena_bpu_b,bench_workload_start_ns,511.451
-wadena_bpu_b,cell_area_um2,6439.29
+wadena_bpu_b,cell_area_um2,6396.84
 wadena_bpu_b,core_area_um2,27891.2
 wadena_bpu_b,die_area_um2,29380.7
 wadena_bpu_b,excepted_endpoints,1096
 wadena_bpu_b,exceptions,18
-wadena_bpu_b,hold_slack_ns,0.004479
+wadena_bpu_b,hold_slack_ns,0.004854
 wadena_bpu_b,max_delays_ns,0.851
 wadena_bpu_b,period_ns,0.851
-wadena_bpu_b,power_mw,244.184
-wadena_bpu_b,setup_slack_ns,0.031336
+wadena_bpu_b,power_mw,244.128
+wadena_bpu_b,setup_slack_ns,0.034625
 wadena_bpu_b,synth_cells,39253
 wadena_bpu_b,timed_endpoints,32564
-wadena_bpu_b,wire_length_um,530362
+wadena_bpu_b,wire_length_um,528774
