@@ -7,10 +7,9 @@ in two revisions built from one frozen netlist. These notes describe version 1.0
 State
 -----
 
-Both revisions pass a whole sign-off run at the specified outline with the figures recorded, and
-``signoff/pending`` is empty (run record Release 1.0). The release is ``signoff run --release`` on both
-configurations, made by ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone; the run record Release 1.0
-gives its outcome.
+Version 1.0 is released from commit 5295f41. A fresh clone of that commit ran ``make signoff
+SIGNOFF_FLAGS=--release``, and ``signoff run --release`` gave SIGNOFF PASS on both revisions at the specified
+outline, with nothing in ``signoff/pending`` (run record Release 1.0). Later commits change only documents.
 
 Contents
 --------
@@ -34,8 +33,8 @@ Sign-off reports                                ``build/flow/signoff/REV/report.
 
 REV is ``a`` or ``b``. The integration notes describe how to use each view.
 
-``make release`` writes the manifest from the build of the fresh clone that makes the release, and the run record
-Release 1.0 gives the digests of its main files.
+``make release`` wrote the manifest from the build of that clone, and the run record Release 1.0 gives the digests
+of its main files.
 
 Known limits
 ------------
