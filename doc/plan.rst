@@ -380,6 +380,7 @@ Addresses are byte addresses. An address not listed reads 0 and ignores writes.
 Address  Name             Access  Contents
 =======  ===============  ======  ======================================================================
 0x00     CTRL             RW      bit 0 ``alloc_enable`` (reset 1), bit 1 ``base_only`` (reset 0),
+                                  bit 2 ``count_freeze`` (reset 0, new in release 1.1),
                                   bits 12:8 ``throttle_level`` (reset 16), other bits read 0
 0x04     STATUS           RO      bit 0 ``clear_busy``, bits 11:8 the value of ``TAGGED_TABLES``
 0x08     REQUESTS         RW      Accepted requests
@@ -394,6 +395,14 @@ The statistics counters are 32 bits, reset to 0 by a core reset, and wrap. A wri
 value, and wins over an increment at the same edge. Every event counts at the edge after the one at which its
 request, update or redirect is accepted. A write to CTRL takes effect at the edge at which the core
 executes it.
+
+``CTRL.count_freeze`` lets software read all six counters over one interval. While it is 1, no statistics counter
+counts an event, and a counter write still sets its counter. An event that would count at edge *E* counts only if
+``count_freeze`` is 0 in the cycle before *E*. When the core executes the CTRL write that sets the bit at edge *W*
+and the write that clears it at edge *C*, an event at *W* still counts, none at *W*\ +1 to *C* counts, and events
+count again from *C*\ +1.
+A core reset clears the bit, and a port reset alone leaves it. Release 1.0 has no freeze bit and reads bit 2 of
+CTRL as 0.
 
 Resets and clear
 ----------------
