@@ -51,6 +51,7 @@ def remove_output(text, port):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--design", default="design.json", help="design description whose RTL and bench are taken")
     parser.add_argument("--work", required=True)
     parser.add_argument("--hints", default="build/synth/stages")
     parser.add_argument("--threads", type=int, default=4)
@@ -60,7 +61,7 @@ def main():
     args = parser.parse_args()
 
     # Read the RTL list
-    with open("design.json") as channel:
+    with open(args.design) as channel:
         design = json.load(channel)
     rtl = [os.path.realpath(path) for path in design["files"]]
 

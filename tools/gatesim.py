@@ -32,6 +32,7 @@ def judge(log_path, status):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--design", default="design.json", help="design description whose RTL and bench are taken")
     parser.add_argument("--cells", required=True, help="cell models")
     parser.add_argument("--models", nargs="+", required=True, help="macro models")
     parser.add_argument("--out", required=True)
@@ -43,7 +44,7 @@ def main():
     args = parser.parse_args()
 
     # Read the bench from the design description
-    with open("design.json") as channel:
+    with open(args.design) as channel:
         design = json.load(channel)
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
