@@ -36,11 +36,13 @@ FREEZE_GATESIM_RUNS := $(GATESIM_ROUTED_RUNS) test=count_freeze,
 freeze-checks: freeze-equiv freeze-four-state freeze-scan-shift
 
 # Equivalence of one ECO netlist and the patched RTL
+# The hints come from the patched copy's synthesis. With the release 1.0 hints the checker found
+# no relation between the registers in 714 s and gave no answer.
 define freeze_checks
 .PHONY: freeze-equiv-$(1) freeze-gatesim-$(1)
-freeze-equiv-$(1): $(CHECKS)/netlist/freeze/$(1)/final.v $(FREEZE_DESIGN)
+freeze-equiv-$(1): $(CHECKS)/netlist/freeze/$(1)/final.v $(FREEZE_DESIGN) $(FREEZE_SYNTH_DIR)/wadena_bpu.v
 	$(PYTHON) tools/equiv.py --design $(FREEZE_DESIGN) --netlist $(CHECKS)/netlist/freeze/$(1)/final.v \
-	    --work $(CHECKS)/equiv/freeze_$(1) --threads $(CHECK_THREADS) --budget $(EQUIV_BUDGET_S) \
+	    --hints $(FREEZE_SYNTH_DIR)/stages --work $(CHECKS)/equiv/freeze_$(1) --threads $(CHECK_THREADS) --budget $(EQUIV_BUDGET_S) \
 	    --gatesyn $(GATESYN) --eqcheck $(EQCHECK)
 
 $(eval $(call scan_rule,freeze_$(1),$(CHECKS)/netlist/freeze/$(1)/final.v))
