@@ -352,6 +352,9 @@ views: $(foreach rev,$(REVS),views-$(rev))
 # Committed views, the pin order document, the release manifest and the timing model check
 include scripts/handoff.mk
 
+# Release 1.1: the counter freeze as a patched copy and an ECO on the released layouts
+include eco/freeze.mk
+
 .PHONY: floorplan place tree early picture-final congestion congestion-tree ir check-floorplan check-floorplan-bad utilization
 .PHONY: $(foreach rev,$(REVS),floorplan-$(rev) place-$(rev) early-$(rev) picture-final-$(rev) congestion-$(rev) congestion-tree-$(rev) ir-$(rev) tree-$(rev))
 .PHONY: $(foreach rev,$(REVS),route-$(rev) final-$(rev)) route final
@@ -443,13 +446,18 @@ check-routed-bad: $(BUILD)/a/$(ROUTED).odb
 	$(OPENROAD) -no_init -python tests/cases/bad_routed.py --config flow/config.mk \
 	    --def $(BUILD)/a/$(ROUTED).def --out build/flow/bad_routed
 
-# Rebuild both revisions to GDS, run the sign-off on each, one at a time, and the own checks
-# The checks cover equivalence, the four-state run, the scan shift and the testbench's short runs
-# of the final netlists, the timing models against the port budgets, and the committed views.
-# SIGNOFF_FLAGS=--release runs the sign-off with the release bars.
+# Rebuild both revisions to GDS, then the release 1.1 ECO of each, run the sign-off on all four,
+# one at a time, and the own checks
+# The release 1.0 layouts must equal the digests of their release record. The checks cover
+# equivalence, the four-state run, the scan shift and the testbench's short runs of the final
+# netlists, the timing models against the port budgets, and the committed views, for release 1.0
+# and for the ECO layouts. SIGNOFF_FLAGS=--release runs the sign-off with the release bars.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) final
 	$(MAKE) views
-	$(MAKE) -k signoff-a signoff-b check-overflow check-pins check-slvt check-macro-hold check-routed check-results \
-	    checks gatesim-routed timing-model views-check
+	$(MAKE) freeze freeze-views
+	$(MAKE) -k release-digests signoff-a signoff-b signoff-freeze-a signoff-freeze-b \
+	    check-overflow check-pins check-slvt check-macro-hold check-routed check-results \
+	    checks gatesim-routed timing-model views-check \
+	    freeze-own-checks freeze-checks freeze-gatesim

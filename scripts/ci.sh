@@ -35,6 +35,11 @@ step() {
 # Function: design, testbench, coverage and mutants
 step function signoff run signoff/wadena_bpu_a.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 
+# Release 1.1: lock, design and the patched bench of both ECO configurations
+step freeze_sources make freeze-sources
+step function_freeze_a signoff run signoff/wadena_bpu_a_freeze.toml --only lock,design,bench --out build/ci/function_freeze_a
+step function_freeze_b signoff run signoff/wadena_bpu_b_freeze.toml --only lock,design,bench --out build/ci/function_freeze_b
+
 # Flow at full size through placement, both revisions
 step synth make synth
 step place make place
@@ -64,6 +69,20 @@ step handoff_fails_on_bad_input make handoff-bad
 # Equivalence of the final netlists, the four-state run and the scan shift, and their bad inputs
 step checks make CHECK_STAGE=final checks
 step checks_fail_on_bad_inputs make CHECK_STAGE=final checks-bad
+
+# Release 1.1: the ECO on both released layouts, the release 1.0 digests, the routed and hand-off
+# checks of the ECO layouts, equivalence with the patched RTL and the scan shift, and their bad inputs
+step release_digests make release-digests
+step freeze make freeze
+step freeze_check_routed make freeze-check-routed
+step freeze_check_results make freeze-check-results
+step freeze_check_pins make freeze-check-pins
+step freeze_check_slvt make freeze-check-slvt
+step freeze_check_macro_hold make freeze-check-macro-hold
+step freeze_views make freeze-views
+step freeze_views_check make freeze-views-check
+step freeze_checks make freeze-equiv freeze-scan-shift freeze-four-state
+step release_digests_fail_on_bad_input make release-digests-bad
 
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
