@@ -217,3 +217,127 @@ revisions first passed sign-off. It corrected rows 2, 5 and 12 above and added f
        not be seen.
      - Pictures of both revisions with macros, halos, cell density and the congestion map, and no wires.
      - ``make pictures`` (``scripts/picture.tcl``), and the pictures in the README.
+
+Review of release 1.0
+---------------------
+
+This review read the released design: the README, the release record, the sign-off configurations, the
+constraints, the run table, the list of worst ends and the pictures of both revisions. Rows 14 and 15 above stay
+open, and one finding was added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 28 26
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 17
+     - low
+     - The list of the ten worst setup and five worst hold ends came from the layouts of commit e0650bc, not from
+       the released layouts of commit 6b7bcee, so it did not describe what was handed over.
+     - The list is made for the released layouts and for every later release, with what limits each end.
+     - ``make worst-paths`` and ``make freeze-worst-paths`` on the released and the ECO layouts, in the run record
+       Worst ends of releases 1.0 and 1.1.
+
+Review of the release 1.1 plan
+------------------------------
+
+One reviewer read the requirements, the plan of the counter freeze, the register RTL, the register and reset
+sections of the specification, the ECO stage and the sign-off notes on frozen layouts, equivalence and ECOs. Three
+faults stood and the plan was fixed for each. One was refuted by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 28 26
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 18
+     - high
+     - The planned logic had no reset gate for ``count_freeze``. Its data would be ``command_wdata[2]`` alone,
+       and the command holding register has no reset, so after CTRL = 0x1005 and a core reset the bit came back as
+       1 and every counter stayed frozen. The scan flop's inverted output also needs an inverter on the read path.
+     - The cells to add come from the changed cones of the patched netlist, which hold the reset gate and the
+       read path.
+     - Equivalence of each ECO netlist with the patched RTL (``make freeze-equiv`` and sign-off's equiv), the
+       patched bench on both ECO netlists from random and all-ones starts (sign-off's gatesim), and the bench's
+       freeze run, which writes CTRL = 0x1005 and resets the core.
+   * - 19
+     - medium
+     - The register spacing run writes all ones to CTRL and expected 0x1F03, where the patched RTL returns
+       0x1F07. The random runs' CTRL writes set the freeze bit half the time, so counting would be tested less
+       than in release 1.0.
+     - The test patch expects 0x1F07 and sets the bit in one random CTRL write in eight.
+     - The patched bench's eleven runs on the RTL and both ECO netlists, and coverage and mutants on the patched
+       copy.
+   * - 20
+     - medium
+     - The plan kept the placement but not the clock tree, so the new flop would match nothing under ``except``
+       and the tree, which the ECO does change, would go unchecked.
+     - The clock tree is kept too, with the new flop under ``except`` and its reason.
+     - Sign-off's frozen check on both ECO configurations.
+   * - 21
+     - refuted
+     - The ECO configurations were said to fail the lock check because no locked limits file carries their name.
+     - None. A configuration under another name that includes its revision's locked limits passes the lock check.
+     - Sign-off's lock check on both ECO configurations.
+
+Review of the release 1.1 ECO
+-----------------------------
+
+One reviewer who had no part in the change read the patched RTL, model and testbench, the specification's register
+section, the ECO scripts, their reports and the sign-off configurations, and worked the edge rule, the one-gate
+patch, the scan stitch, the clock and the goals through them. The reviewer proved both ECO netlists equal to the
+patched synthesized netlist at the seven changed pins and the new flop's input, over every input of their cones,
+and ran the cone script with 42 other seeds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 28 26
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 22
+     - medium
+     - The cone script chose the released nets that stand for the patched netlist's nets by their random words
+       alone. In revision A the MISPREDICTS write decode was never true under seed 1, so its word equalled the core
+       reset's and twelve nets matched it. The shipped run took the right one because it stood nearest. Seeds 2 to
+       31 gave a wrong patch in 21 of 30 runs (revision A) and seeds 1 to 12 in 5 of 12 (revision B), for example a
+       DROPS enable that never counts or a REDIRECTS write that is lost while frozen.
+     - A released net stands for a net of the patched netlist only where their functions are proved equal, over
+       every input of their cones where they have at most 20 inputs, else over random words of three densities.
+       The word with the bit at 0 is taken from the released pin's own net, and the gate is used only where the
+       word with the bit at 1 implies it.
+     - The cone script gives the same patch under seeds 1, 2 and 6 in both revisions (run record Release 1.1),
+       and equivalence of each ECO netlist with the patched RTL.
+   * - 23
+     - low
+     - The hold goal allowed 5 ps below release 1.0's hold slack, which is -1.9 ps (A) and -0.1 ps (B), so it
+       bounded nothing that the slack check does not.
+     - The hold goal is at least 0, which is within 5 ps of release 1.0's figure in both revisions.
+     - Sign-off's goals check on both ECO configurations.
+   * - 24
+     - low
+     - The cells-added goal allowed twice a cone count of 117 (A) and 59 (B) cells, which the random matching set,
+       where the ECO adds 11. An ECO that copied the whole cone would pass it.
+     - The cone count is the patched netlist's cells that make the change: the new flop, the logic that it
+       reaches and the gate at its input, 11 in each revision. The goal allows twice that.
+     - Sign-off's goals check on both ECO configurations.
+   * - 25
+     - low
+     - The ECO script said that the new flop joins the chain that holds the other CTRL flops, but no one chain
+       holds them (``alloc_enable`` is on chain 7 in revision A, and part of ``throttle_level`` on chain 9 in
+       revision B).
+     - The new flop joins the chain of ``base_only``, chain 8 in both revisions, which grows from 396 to 397
+       flops and now inverts. The script and the documents say so.
+     - The scan shift of every chain of both ECO layouts (``make freeze-scan-shift``) and the committed scan chain
+       descriptions.

@@ -192,7 +192,8 @@ reset values are in the specification, section Registers.
 =======  ===============  ======  ======================================================================
 Address  Name             Access  Contents
 =======  ===============  ======  ======================================================================
-0x00     CTRL             RW      Allocation enable, base-only operation, throttle level
+0x00     CTRL             RW      Allocation enable, base-only operation, counter freeze (release 1.1),
+                                  throttle level
 0x04     STATUS           RO      Clear in progress, the value of ``TAGGED_TABLES``
 0x08     REQUESTS         RW      Accepted requests
 0x0C     UPDATES          RW      Accepted updates
@@ -201,6 +202,10 @@ Address  Name             Access  Contents
 0x18     DROPS            RW      Updates in which the recent-allocation check matched a count write
 0x1C     REDIRECTS        RW      Redirects taken, not those ignored during the clear
 =======  ===============  ======  ======================================================================
+
+Release 1.1 adds CTRL bit 2, ``count_freeze``. To read the six counters over one interval, set the bit, read
+them, and clear it. Release 1.0 reads the bit as 0 and never freezes. The specification, section Registers, gives
+the edge at which the freeze starts and ends.
 
 Pins and keep-out
 -----------------
@@ -242,6 +247,31 @@ Chains    Clock        Ports                                  Flip-flops
 ASAP7's scan flip-flop has only an inverted output. Whether a chain as a whole inverts, counting its flip-flops and
 any inverter between them, is stated for each chain in the description. The chains are stitched by location in
 each revision, so their order differs between the revisions. The ports of chain 15 are timed on ``reg_clk``.
+
+In release 1.1 the freeze bit's flip-flop stands in chain 8 of both revisions, ahead of ``base_only``. Chain 8
+then holds 397 flip-flops and inverts. Take the chain description of the release that you build against
+(``views/wadena_bpu_REV_freeze_scan_chains.txt`` for release 1.1).
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on the released layouts of both revisions. Every released cell, pin, macro, power-grid shape
+and clock-tree buffer stays where it is, and 11 cells are added to each revision. The abstract and the pin list
+of each revision equal those of release 1.0 apart from the generator line, so your floorplan and routing do not
+change. The timing models, the netlists, the parasitics and the scan chain descriptions are new.
+
+====================================================  ==================================================
+Release 1.1 view                                      Where
+====================================================  ==================================================
+Timing models at SS, TT and FF                        ``views/wadena_bpu_REV_freeze_CORNER.lib``
+Scan chain descriptions                               ``views/wadena_bpu_REV_freeze_scan_chains.txt``
+Abstract, pin list                                    ``views/wadena_bpu_REV.lef``, ``_pins.csv`` (as 1.0)
+Final DEF, database, GDS, netlists, SPEF, SDC         ``build/freeze/REV/`` and ``build/freeze/REV/views/``
+====================================================  ==================================================
+
+``make freeze freeze-views`` builds the ECO layouts and their views from the released layouts, and
+``make freeze-views-check`` compares the abstracts and pin lists with release 1.0's and the committed release 1.1
+views with those just built.
 
 What rests on estimates
 -----------------------

@@ -119,6 +119,11 @@ Redirect while the tables are cleared after a core reset        Ignored.
 Register access while the core is in reset                      Waits. It is executed once the core has left
                                                                 reset, also while the tables are cleared.
 Register write and statistics increment at one edge             The write stands.
+CTRL write that sets ``count_freeze`` and an event at one edge  The event counts (release 1.1).
+CTRL write that clears ``count_freeze`` and an event at one     The event does not count. Events count again
+edge                                                            from the next edge (release 1.1).
+Counter write while ``count_freeze`` is 1                       The counter takes the written value and holds
+                                                                it (release 1.1).
 ==============================================================  ================================================
 
 Register port
