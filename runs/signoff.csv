@@ -17,6 +17,24 @@ wadena_bpu_a,setup_slack_ns,0.036105
 wadena_bpu_a,synth_cells,39253
 wadena_bpu_a,timed_endpoints,32564
 wadena_bpu_a,wire_length_um,522068
+wadena_bpu_a_freeze,bench_blocks_per_cycle,1
+wadena_bpu_a_freeze,bench_cycles,4000
+wadena_bpu_a_freeze,bench_updates_per_cycle,1
+wadena_bpu_a_freeze,bench_workload_end_ns,3915.45
+wadena_bpu_a_freeze,bench_workload_start_ns,511.451
+wadena_bpu_a_freeze,cell_area_um2,6384.65
+wadena_bpu_a_freeze,core_area_um2,30149.3
+wadena_bpu_a_freeze,die_area_um2,31706
+wadena_bpu_a_freeze,excepted_endpoints,1100
+wadena_bpu_a_freeze,exceptions,18
+wadena_bpu_a_freeze,hold_slack_ns,0.003022
+wadena_bpu_a_freeze,max_delays_ns,0.851
+wadena_bpu_a_freeze,period_ns,0.851
+wadena_bpu_a_freeze,power_mw,244.42
+wadena_bpu_a_freeze,setup_slack_ns,0.036094
+wadena_bpu_a_freeze,synth_cells,40064
+wadena_bpu_a_freeze,timed_endpoints,32568
+wadena_bpu_a_freeze,wire_length_um,522149
 wadena_bpu_b,bench_blocks_per_cycle,1
 wadena_bpu_b,bench_cycles,4000
 wadena_bpu_b,bench_updates_per_cycle,1
@@ -35,3 +53,21 @@ wadena_bpu_b,setup_slack_ns,0.034625
 wadena_bpu_b,synth_cells,39253
 wadena_bpu_b,timed_endpoints,32564
 wadena_bpu_b,wire_length_um,528774
+wadena_bpu_b_freeze,bench_blocks_per_cycle,1
+wadena_bpu_b_freeze,bench_cycles,4000
+wadena_bpu_b_freeze,bench_updates_per_cycle,1
+wadena_bpu_b_freeze,bench_workload_end_ns,3915.45
+wadena_bpu_b_freeze,bench_workload_start_ns,511.451
+wadena_bpu_b_freeze,cell_area_um2,6398.1
+wadena_bpu_b_freeze,core_area_um2,27891.2
+wadena_bpu_b_freeze,die_area_um2,29380.7
+wadena_bpu_b_freeze,excepted_endpoints,1100
+wadena_bpu_b_freeze,exceptions,18
+wadena_bpu_b_freeze,hold_slack_ns,0.004854
+wadena_bpu_b_freeze,max_delays_ns,0.851
+wadena_bpu_b_freeze,period_ns,0.851
+wadena_bpu_b_freeze,power_mw,244.129
+wadena_bpu_b_freeze,setup_slack_ns,0.034625
+wadena_bpu_b_freeze,synth_cells,40064
+wadena_bpu_b_freeze,timed_endpoints,32568
+wadena_bpu_b_freeze,wire_length_um,528837
