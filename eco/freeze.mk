@@ -283,3 +283,10 @@ freeze-own-checks: freeze-check-pins freeze-check-slvt freeze-check-macro-hold f
 .PHONY: $(foreach rev,$(FREEZE_REVS),signoff-freeze-$(rev))
 $(foreach rev,$(FREEZE_REVS),signoff-freeze-$(rev)): signoff-freeze-%: freeze-%
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/wadena_bpu_$*_freeze.toml --out build/flow/signoff/$*_freeze
+
+# Large hand-off files of release 1.1 for the release manifest
+freeze_release_files = $(FREEZE_SYNTH_DIR)/wadena_bpu.v $(foreach rev,$(FREEZE_REVS),$(call freeze_view_base,$(rev)).gds \
+    $(FREEZE_DIR)/$(rev)/final.def $(FREEZE_DIR)/$(rev)/final.odb $(addprefix $(call freeze_view_base,$(rev)),.spef .v \
+    _power.v _func.sdc _shift.sdc))
+release_files += $(freeze_release_files)
+release: $(freeze_release_files)
