@@ -256,6 +256,9 @@ freeze-views-check: $(foreach rev,$(FREEZE_REVS),$(call freeze_view_files,$(rev)
 	    done; \
 	done; exit $$status
 
+# Leave the committed release 1.1 views to this check in the release 1.0 views check
+views_elsewhere = $(foreach rev,$(FREEZE_REVS),$(addprefix wadena_bpu_$(rev)_freeze,_ss.lib _tt.lib _ff.lib _scan_chains.txt))
+
 # Copy the built ECO views that neighbours build against into the committed folder
 freeze-views-commit: $(foreach rev,$(FREEZE_REVS),$(call freeze_view_files,$(rev)))
 	@for rev in $(FREEZE_REVS); do for view in _ss.lib _tt.lib _ff.lib _scan_chains.txt; do \

@@ -34,6 +34,8 @@ def main():
     parser.add_argument("--committed", required=True, help="folder of the committed views")
     parser.add_argument("--document", required=True, help="committed pin order document")
     parser.add_argument("--built-document", required=True, help="pin order document made from the build")
+    parser.add_argument("--elsewhere", action="append", default=[],
+                        help="a committed view that another check compares; it must exist")
     parser.add_argument("built", nargs="+", help="views as the build writes them")
     args = parser.parse_args()
     failures = 0
@@ -57,8 +59,16 @@ def main():
             print(f"views-check: FAIL {committed} differs from {built}")
             failures += 1
 
+    # Require the views that another check compares
+    for name in args.elsewhere:
+        if os.path.isfile(os.path.join(args.committed, name)):
+            print(f"views-check: PASS {os.path.join(args.committed, name)} stands, compared by another check")
+        else:
+            print(f"views-check: FAIL {os.path.join(args.committed, name)} is missing")
+            failures += 1
+
     # Find committed files that the build no longer makes
-    names = {os.path.basename(path) for path in args.built}
+    names = {os.path.basename(path) for path in args.built} | set(args.elsewhere)
     for name in sorted(os.listdir(args.committed)) if os.path.isdir(args.committed) else []:
         if name not in names:
             print(f"views-check: FAIL {os.path.join(args.committed, name)} is not a view that the build makes")
@@ -71,8 +81,9 @@ def main():
     else:
         print(f"views-check: PASS {args.document} equals {args.built_document}")
 
-    print(f"views-check: {'PASS' if not failures else 'FAIL'} {len(args.built) + 1 - failures} of "
-          f"{len(args.built) + 1} files current, {failures} failures")
+    total = len(args.built) + len(args.elsewhere) + 1
+    print(f"views-check: {'PASS' if not failures else 'FAIL'} {total - min(failures, total)} of "
+          f"{total} files current, {failures} failures")
     return 1 if failures else 0
 
 

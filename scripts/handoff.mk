@@ -43,7 +43,7 @@ views-commit: $(committed_views)
 # Compare the committed views and the pin order document with the ones the build makes
 views-check: $(committed_views) $(RELEASE)/pin_order.rst
 	$(PYTHON) scripts/check_views.py --committed $(COMMITTED_VIEWS) --document doc/pin_order.rst \
-	    --built-document $(RELEASE)/pin_order.rst $(committed_views)
+	    --built-document $(RELEASE)/pin_order.rst $(addprefix --elsewhere ,$(views_elsewhere)) $(committed_views)
 
 # Compare the pins of the final layouts
 # The floorplan check also holds the outline and utilization, which the pin order does not
