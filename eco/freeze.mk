@@ -293,3 +293,17 @@ freeze_release_files = $(FREEZE_SYNTH_DIR)/wadena_bpu.v $(foreach rev,$(FREEZE_R
     _power.v _func.sdc _shift.sdc))
 release_files += $(freeze_release_files)
 release: $(freeze_release_files)
+
+# Draw the added cells of each ECO layout and the released cells around them
+define freeze_picture
+$(FREEZE_DIR)/$(1)/wadena_bpu_$(1)_freeze.png: $(FREEZE_DIR)/$(1)/final.def $(call stamps,eco/freeze_picture.tcl)
+	@DEF=$(FREEZE_DIR)/$(1)/final.def PICTURE=$$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -gui -no_init eco/freeze_picture.tcl > $(FREEZE_DIR)/$(1)/logs/picture.log 2>&1 || \
+	    { tail -n 30 $(FREEZE_DIR)/$(1)/logs/picture.log; exit 1; }
+	@grep '^freeze-picture: ' $(FREEZE_DIR)/$(1)/logs/picture.log
+endef
+
+$(foreach rev,$(FREEZE_REVS),$(eval $(call freeze_picture,$(rev))))
+
+.PHONY: freeze-pictures
+freeze-pictures: $(foreach rev,$(FREEZE_REVS),$(FREEZE_DIR)/$(rev)/wadena_bpu_$(rev)_freeze.png)
