@@ -463,15 +463,14 @@ RTL freeze
 ----------
 
 The RTL is frozen. Both revisions are built from the netlist that synthesis makes from it, and both passed sign-off
-on the final layouts of commits 35d0fc0 and fe69e0a. From then on an RTL change needs a reason from a report, a review or a
-failing test. The outlines are these.
+first on the final layouts of commits 35d0fc0 and fe69e0a, on an earlier outline of 235.656 x 147.960 um, and then at
+the outline of section Floorplan. From then on an RTL change needs a reason from a report, a review or a failing
+test.
 
-==========  ========================  ====================  ===============
-Revision    Die (width x height)      Notch                 Die area
-==========  ========================  ====================  ===============
-A           235.656 x 147.960 um      78.624 x 36.990 um    31,959.360 um2
-B           218.376 x 147.960 um      78.624 x 36.990 um    29,402.611 um2
-==========  ========================  ====================  ===============
+Since release 1.0 the released sources stay as they are, so that the released layouts can be rebuilt. A later change
+is a set of patches that the build applies to a copy of the sources, and an ECO script that adds the changed logic to
+the released databases of both revisions. Release 1.1, the counter freeze of section Registers, is made so. It adds
+11 cells to each revision and moves no released cell, pin, macro or clock-tree buffer.
 
 Floorplan
 ---------

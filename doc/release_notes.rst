@@ -2,17 +2,71 @@ Wadena-BPU release notes
 ========================
 
 Wadena-BPU is the conditional branch direction predictor of the server core, one flat ASAP7 hard macro at 1.175 GHz
-in two revisions built from one frozen netlist. These notes describe version 1.0 of the hand-off.
+in two revisions built from one frozen netlist. These notes describe versions 1.1 and 1.0 of the hand-off.
+
+Version 1.1
+-----------
+
+Version 1.1 adds CTRL bit 2, ``count_freeze``. While it is 1, none of the six statistics counters counts an event,
+so software can read all six over one interval, and a counter write still sets its counter. A core reset clears the
+bit. The specification, section Registers, gives the edge rule, and the interface document the collisions with
+events and writes. Version 1.0 reads the bit as 0.
+
+The change is an ECO on the released layouts of both revisions. It adds 11 cells to each: the bit's flip-flop, the
+gate at its input, one gate in each counter's clock-gate enable and two cells on the read path. It moves no released
+cell, pin, macro, power-grid shape or clock-tree buffer, and routes only the 33 nets whose pins change. The flip-flop
+joins scan chain 8 of both revisions ahead of ``base_only``, which then holds 397 flip-flops and inverts.
 
 State
------
+~~~~~
+
+Version 1.1 is released at commit 32e98c9. A fresh clone ran ``make signoff SIGNOFF_FLAGS=--release``: it built
+version 1.0 again with layouts equal to its release digests, built both ECO layouts equal to those of ``build/``,
+and ``signoff run --release`` gave SIGNOFF PASS on both revisions of both versions, with every own check passing
+(run record Release 1.1). Nothing stands in ``signoff/pending``.
+
+Contents
+~~~~~~~~
+
+The abstracts and pin lists of version 1.0 stand for version 1.1 unchanged, and ``make freeze-views-check`` compares
+them. The timing models and scan chain descriptions are new and committed in ``views/``. The large files are built
+by ``make signoff`` and listed with their size and SHA-256 digest by ``make release``.
+
+==============================================  ===================================================================
+Item                                            Where
+==============================================  ===================================================================
+Changes to the released sources                 ``eco/freeze/`` (patches), applied to ``build/freeze/src``
+ECO scripts                                     ``eco/freeze_cone.py``, ``eco/freeze_eco.tcl``, ``eco/freeze.mk``
+Synthesized netlist of the patched copy         ``build/freeze/synth/wadena_bpu.v`` (``make freeze-synth``)
+Routed databases, final DEF and GDS             ``build/freeze/REV/final.odb``, ``final.def``,
+                                                ``build/freeze/REV/views/wadena_bpu_REV_freeze.gds``
+Netlists with and without supplies, SPEF, SDC   ``build/freeze/REV/views/``
+Timing models at SS, TT and FF                  ``views/wadena_bpu_REV_freeze_CORNER.lib``
+Scan chain descriptions                         ``views/wadena_bpu_REV_freeze_scan_chains.txt``
+Abstracts and pin lists                         ``views/wadena_bpu_REV.lef``, ``views/wadena_bpu_REV_pins.csv``
+Sign-off configurations and reports             ``signoff/wadena_bpu_REV_freeze.toml``,
+                                                ``build/flow/signoff/REV_freeze/report.json``
+==============================================  ===================================================================
+
+Known limits
+~~~~~~~~~~~~
+
+The known limits of version 1.0 below hold for version 1.1 too. The ECO adds no buffer and no hold cell, and its
+sign-off figures are within 0.1 ps of version 1.0's in setup and hold (run record Release 1.1). After a build from
+an empty folder, ``make freeze`` builds version 1.0 once more, with equal layouts, for a cause not found.
+
+Version 1.0
+-----------
+
+State
+~~~~~
 
 Version 1.0 is released from commit 5295f41. A fresh clone of that commit ran ``make signoff
 SIGNOFF_FLAGS=--release``, and ``signoff run --release`` gave SIGNOFF PASS on both revisions at the specified
 outline, with nothing in ``signoff/pending`` (run record Release 1.0). Later commits change only documents.
 
 Contents
---------
+~~~~~~~~
 
 The views that neighbouring blocks build against are committed in ``views/``. The large files are built by ``make
 signoff`` and listed with their size and SHA-256 digest by ``make release`` in ``build/release/MANIFEST.txt``.
@@ -37,7 +91,7 @@ REV is ``a`` or ``b``. The integration notes describe how to use each view.
 of its main files.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 - Every timing figure through a macro rests on the macros' typical-only views, with a 10% derate, and the static
   drop on their Liberty power with 2.5 mW added for each macro. These figures are estimates.
@@ -52,7 +106,7 @@ Known limits
 - The timing models leave out the bounds of the clock crossings inside the block.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout, ``make signoff`` synthesizes the RTL, builds both revisions to GDS, writes the views and runs
 ``signoff`` on both revisions and the project's own checks. The flow runs at the pinned thread count of 8 in

@@ -70,7 +70,18 @@ commit 6b7bcee          A    final            +31.6     0.0       +5.3      0   
 commit 6b7bcee          B    final            +26.5     0.0       +5.0      0         0      16,461    route_overflow.rst
 commit e955b01          A    signed off (7)   +36.1     0.0       +3.1      0         0      16,475    release_1_0.rst
 commit e955b01          B    signed off (5)   +34.6     0.0       +4.9      0         0      16,461    release_1_0.rst
+ECO 1.1, whole cones    A    final (trial)    -99.4     -99.4     +5.3      --        0      --        release_1_1.rst
+ECO 1.1, whole cones    B    final (trial)    -65.4     -65.4     +5.0      --        0      --        release_1_1.rst
+ECO 1.1, LVT gates      A    final (trial)    +26.3     0.0       +5.3      --        0      --        release_1_1.rst
+ECO 1.1, LVT gates      B    final (trial)    +26.5     0.0       +5.0      --        0      --        release_1_1.rst
+commit 55fcc23, ECO     A    final            +31.6     0.0       +5.3      --        0      16,476    release_1_1.rst
+commit 55fcc23, ECO     B    final            +26.5     0.0       +5.0      --        0      16,462    release_1_1.rst
+commit 2cf9ddd, ECO     A    signed off (1)   +36.1     0.0       +3.0      --        0      16,476    release_1_1.rst
+commit 2cf9ddd, ECO     B    failed a goal    +34.6     0.0       +4.9      --        0      16,462    release_1_1.rst
+release clone, ECO      A    signed off (2)   +36.1     0.0       +3.0      --        0      16,476    release_1_1.rst
+release clone, ECO      B    signed off (2)   +34.6     0.0       +4.9      --        0      16,462    release_1_1.rst
 ======================  ===  ===============  ========  ========  ========  ========  =====  ========  ========================
 
-The signed-off rows give sign-off's own figures: setup and hold at the worst corner and mode, on its own
+The ECO rows of release 1.1 route only the nets that the ECO touches, so they have no overflow figure of their
+own. The signed-off rows give sign-off's own figures: setup and hold at the worst corner and mode, on its own
 extraction. The final rows give the flow's figures from its own extraction at SS and FF.

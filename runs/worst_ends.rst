@@ -1,11 +1,11 @@
 Worst ends of releases 1.0 and 1.1
 ==================================
 
-``make worst-paths`` and ``make freeze-worst-paths`` list the ten worst setup ends at SS and the five worst hold ends
-at FF in the functional mode, on the final layouts and their extracted wires. The release 1.0
-lists are those of the released layouts (flow of commit 6b7bcee), and the release 1.1 lists those of the ECO layouts
-of commit 818706e. The figures are the flow's own timing, which reads 4 to 8 ps below sign-off's, and every path
-through a macro rests on its typical-only view, so those are estimates.
+``make worst-paths`` and ``make freeze-worst-paths`` list the ten worst setup ends at SS and the five worst hold
+ends at FF in the functional mode, on the final layouts and their extracted wires. The release 1.0 lists are those
+of the released layouts (flow of commit 6b7bcee), and the release 1.1 lists those of the ECO layouts of commit
+55fcc23, which the release run rebuilt byte for byte. The figures are the flow's own timing, which reads 4 to 8 ps
+below sign-off's, and every path through a macro rests on its typical-only view, so those are estimates.
 
 Setup at SS
 -----------
