@@ -3,7 +3,8 @@ Wadena-BPU design review
 
 The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and
 worked concrete cases through it. A second review of the plan followed with four more cases, and a third review
-read the design as it stood after both revisions first passed sign-off. Each fault below was shown with a failing
+read the design as it stood after both revisions first passed sign-off. Later reviews read release 1.0, the plan of
+release 1.1 and its ECO. Each fault below was shown with a failing
 case, and the plan was corrected for each. No requirement was eased. The last column names the
 test or run that covers the fault, and its state in this revision of the project.
 
