@@ -60,6 +60,11 @@ The added cells of revisions A (left) and B, highlighted and numbered as in the 
 cells of the register block, with wires and fill not drawn (``make freeze-pictures``). The green areas at the sides
 are table macros.
 
+The incremental global route of the touched nets printed no congestion message and wrote no congestion report in
+either revision of the release run, so it left no overflow. The first trial, which routed 313 nets of the whole
+copied cones, left an overflow of 121, and after the global router had routed the nets around it again, 34 gcell
+edges still exceeded their adjusted capacity, each with free tracks.
+
 Chain 8 holds ``base_only`` in both revisions. It grows from 396 to 397 flops and now inverts.
 
 =================================================  ==================  ==================
