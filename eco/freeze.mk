@@ -279,8 +279,17 @@ release-digests-bad: $(FREEZE_DIR)/a/final.def
 	    --file build/a/final.def=$(FREEZE_DIR)/a/final.def
 	@echo "release-digests-bad: the ECO layout differs from the released one, as it must"
 
+# Hold each ECO layout's SS timing model to the port budgets
+.PHONY: freeze-timing-model
+freeze-timing-model: $(foreach rev,$(FREEZE_REVS),$(call freeze_view_files,$(rev)) \
+        $(foreach corner,SS TT FF,$(FREEZE_DIR)/$(rev)/reports/clock_$(corner).txt))
+	$(foreach rev,$(FREEZE_REVS),$(PYTHON) scripts/check_timing_model.py \
+	    --model $(call freeze_view_base,$(rev))_ss.lib --sdc $(call freeze_view_base,$(rev))_func.sdc \
+	    --pins $(call freeze_view_base,$(rev))_pins.csv --clock-reports $(FREEZE_DIR)/$(rev)/reports \
+	    --signoff-config signoff/wadena_bpu_$(rev)_freeze.toml &&) true
+
 freeze-own-checks: freeze-check-pins freeze-check-slvt freeze-check-macro-hold freeze-check-routed \
-    freeze-check-results freeze-views-check
+    freeze-check-results freeze-views-check freeze-timing-model
 
 # Sign-off of each ECO layout
 .PHONY: $(foreach rev,$(FREEZE_REVS),signoff-freeze-$(rev))
