@@ -5,6 +5,12 @@ SHELL := /bin/bash
 
 include flow/config.mk
 
+# Speed grade
+# make GRADE=1250 builds the 1.25 GHz grade of both revisions in build/grade, from its own
+# netlist and constraints. Without GRADE, the grade's settings stay out of every stage's stamp.
+GRADE ?=
+include grade/settings.mk
+
 # Tool commands and the synthesis rule
 # The thread count is set first, because the tool commands take it when they are defined.
 PNR_THREADS := $(THREADS)
@@ -16,7 +22,12 @@ NETLIST ?= build/synth/wadena_bpu.v
 BUILD ?= build
 SDC_FUNC ?= constraints/wadena_bpu_func.sdc
 SDC_SHIFT ?= constraints/wadena_bpu_shift.sdc
-STAMPS := build/flow/stamps
+STAMPS ?= build/flow/stamps
+NAME_SUFFIX ?=
+
+# Constraints of each mode
+SDC_func = $(SDC_FUNC)
+SDC_shift = $(SDC_SHIFT)
 
 # Stub netlists for floorplan trials at other table counts
 ifneq ($(STUB_TABLES),)
@@ -104,7 +115,7 @@ $(BUILD)/$(1)/reports/5_place_func.txt $(BUILD)/$(1)/reports/5_place_shift.txt: 
         $(BUILD)/$(1)/5_place.odb $(call stamps,flow/report_timing.tcl $(SDC_FUNC) $(SDC_SHIFT))
 	@mkdir -p $(BUILD)/$(1)/reports
 	@REV=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_INPUT=$(BUILD)/$(1)/5_place.odb MODE=$$* \
-	    SDC_MODE=constraints/wadena_bpu_$$*.sdc REPORT=$$@ REPORT_PATHS=$(BUILD)/$(1)/reports/5_place_$$*_paths.txt \
+	    SDC_MODE=$$(SDC_$$*) REPORT=$$@ REPORT_PATHS=$(BUILD)/$(1)/reports/5_place_$$*_paths.txt \
 	    $(PNR) flow/report_timing.tcl > $(BUILD)/$(1)/logs/5_place_$$*_report.log 2>&1 && test -s $$@ || \
 	    { tail -n 30 $(BUILD)/$(1)/logs/5_place_$$*_report.log; exit 1; }
 	@cat $$@
@@ -186,8 +197,8 @@ final-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds \
 
 # Judge the constraints and taps on the placed design
 early-$(1): $(BUILD)/$(1)/5_place.odb
-	$(SIGNOFF) run -j $(THREADS) signoff/wadena_bpu_$(1).toml --early $(BUILD)/$(1)/5_place.def \
-	    --out build/flow/early/$(1)
+	$(SIGNOFF) run -j $(THREADS) signoff/wadena_bpu_$(1)$(NAME_SUFFIX).toml --early $(BUILD)/$(1)/5_place.def \
+	    --out build/flow/early/$(1)$(NAME_SUFFIX)
 
 # Draw the final layout at the size that the README shows
 $(BUILD)/$(1)/wadena_bpu_$(1)_final.png: $(BUILD)/$(1)/final.odb scripts/picture.tcl
@@ -230,7 +241,7 @@ $(BUILD)/$(1)/reports/$(2)_%.txt: $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).spef
 	@mkdir -p $(BUILD)/$(1)/reports
 	@REV=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_INPUT=$(BUILD)/$(1)/$(2).odb SPEF=$(BUILD)/$(1)/$(2).spef \
 	    MODE=$$(firstword $$(subst _, ,$$*)) CORNER=$$(lastword $$(subst _, ,$$*)) \
-	    SDC_MODE=constraints/wadena_bpu_$$(firstword $$(subst _, ,$$*)).sdc REPORT=$$@ \
+	    SDC_MODE=$$(SDC_$$(firstword $$(subst _, ,$$*))) REPORT=$$@ \
 	    REPORT_PATHS=$(BUILD)/$(1)/reports/$(2)_$$*_paths.txt \
 	    $(PNR) flow/report_routed.tcl > $(BUILD)/$(1)/logs/$(2)_$$*_report.log 2>&1 && test -s $$@ || \
 	    { tail -n 30 $(BUILD)/$(1)/logs/$(2)_$$*_report.log; exit 1; }
@@ -278,7 +289,7 @@ worst-paths: $(foreach rev,$(REVS),worst-paths-$(rev))
 VIEW_CORNERS := SS TT FF
 VIEW_ABSTRACT_CORNER := SS
 view_corner_name = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
-view_base = $(BUILD)/$(1)/views/wadena_bpu_$(1)
+view_base = $(BUILD)/$(1)/views/wadena_bpu_$(1)$(NAME_SUFFIX)
 view_abstract_files = $(addprefix $(call view_base,$(1)),.lef .v _power.v .spef _func.sdc)
 view_files = $(foreach corner,$(VIEW_CORNERS),$(call view_base,$(1))_$(call view_corner_name,$(corner)).lib) \
     $(call view_abstract_files,$(1)) $(call view_base,$(1))_shift.sdc $(call view_base,$(1)).gds \
@@ -290,8 +301,8 @@ view_files = $(foreach corner,$(VIEW_CORNERS),$(call view_base,$(1))_$(call view
 define view_session
 	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
 	@echo "views: $(3) mode at $(2) for revision $(1)"
-	@REV=$(1) BUILD_DIR=$(BUILD)/$(1) STAGE_INPUT=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/final.spef \
-	    NETLIST_FINAL=$(BUILD)/$(1)/final.v SDC_MODE=constraints/wadena_bpu_$(3).sdc CORNER=$(2) VIEW_MODE=$(3) \
+	@REV=$(1)$(NAME_SUFFIX) BUILD_DIR=$(BUILD)/$(1) STAGE_INPUT=$(BUILD)/$(1)/final.odb SPEF=$(BUILD)/$(1)/final.spef \
+	    NETLIST_FINAL=$(BUILD)/$(1)/final.v SDC_MODE=$(SDC_$(3)) CORNER=$(2) VIEW_MODE=$(3) \
 	    VIEWS_DIR=$(BUILD)/$(1)/views VIEWS_ABSTRACT=$(4) VIEW_CONSTRAINTS=$(5) \
 	    $(PNR) flow/views.tcl > $(BUILD)/$(1)/logs/views_$(3)_$(2).log 2>&1 && test -s $(6) || \
 	    { tail -n 30 $(BUILD)/$(1)/logs/views_$(3)_$(2).log; echo "views: $(3) mode at $(2) for revision $(1) failed"; exit 1; }
@@ -355,6 +366,9 @@ include scripts/handoff.mk
 # Release 1.1: the counter freeze as a patched copy and an ECO on the released layouts
 include eco/freeze.mk
 
+# Release 1.2: the 1.25 GHz grade of both revisions
+include grade/grade.mk
+
 .PHONY: floorplan place tree early picture-final congestion congestion-tree ir check-floorplan check-floorplan-bad utilization
 .PHONY: $(foreach rev,$(REVS),floorplan-$(rev) place-$(rev) early-$(rev) picture-final-$(rev) congestion-$(rev) congestion-tree-$(rev) ir-$(rev) tree-$(rev))
 .PHONY: $(foreach rev,$(REVS),route-$(rev) final-$(rev)) route final
@@ -378,7 +392,7 @@ check-floorplan: $(foreach rev,$(REVS),$(BUILD)/$(rev)/5_place.odb)
 # Show the check failing on a broken copy of the placed revisions
 check-floorplan-bad: $(foreach rev,$(REVS),$(BUILD)/$(rev)/5_place.odb)
 	$(OPENROAD) -no_init -python tests/cases/bad_floorplan.py --config flow/config.mk \
-	    --revision-a $(BUILD)/a/5_place.def --revision-b $(BUILD)/b/5_place.def --out build/flow/bad
+	    --revision-a $(BUILD)/a/5_place.def --revision-b $(BUILD)/b/5_place.def --out build/flow/bad$(NAME_SUFFIX)
 
 # Report the utilization on the notched outline
 utilization: $(foreach rev,$(REVS),$(BUILD)/$(rev)/5_place.odb)
@@ -400,16 +414,16 @@ CORNERS := SS FF
 
 define routed_checks
 check-routed-$(1): $(BUILD)/$(1)/$(ROUTED).odb
-	$(foreach mode,$(MODES),CHECK_DEF=$(BUILD)/$(1)/$(ROUTED).def CHECK_SDC=constraints/wadena_bpu_$(mode).sdc \
+	$(foreach mode,$(MODES),CHECK_DEF=$(BUILD)/$(1)/$(ROUTED).def CHECK_SDC=$(SDC_$(mode)) \
 	    CHECK_ENDPOINTS='$(CHECK_ENDPOINTS_$(mode))' $(OPENROAD) -no_init scripts/check_routed.tcl &&) true
 
 check-results-$(1): $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/$(1)/reports/$(ROUTED)_$(mode)_$(corner).txt))
-	$(PYTHON) scripts/check_results.py --name wadena_bpu_$(1) --pending signoff/pending \
+	$(PYTHON) scripts/check_results.py --name wadena_bpu_$(1)$(NAME_SUFFIX) --pending signoff/pending \
 	    --drc $(BUILD)/$(1)/reports/$(if $(filter final,$(ROUTED)),final_drc.rpt,7_route_drc.rpt) \
 	    $$(foreach report,$$^,--timing $$(report))
 
 signoff-$(1): final-$(1)
-	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/wadena_bpu_$(1).toml --out build/flow/signoff/$(1)
+	$(SIGNOFF) run -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) signoff/wadena_bpu_$(1)$(NAME_SUFFIX).toml --out build/flow/signoff/$(1)$(NAME_SUFFIX)
 endef
 
 $(foreach rev,$(REVS),$(eval $(call routed_checks,$(rev))))
@@ -426,6 +440,23 @@ check-slvt: $(foreach rev,$(REVS),$(BUILD)/$(rev)/$(ROUTED).odb)
 
 check-macro-hold: $(foreach rev,$(REVS),$(BUILD)/$(rev)/$(ROUTED).odb)
 	$(OPENROAD) -no_init -python scripts/check_macro_hold.py $(foreach rev,$(REVS),$(BUILD)/$(rev)/$(ROUTED).def)
+
+# Hold the clk tree of each final layout to the specification's skew and insertion at SS, and
+# every clock pin's slew to the limit at each corner
+CLOCK_SKEW_TARGET_PS := 25
+CLOCK_INSERTION_TARGET_PS := 200
+CLOCK_SLEW_LIMIT_PS := 60
+
+define clock_check
+check-clock-$(1): $(foreach corner,SS TT FF,$(BUILD)/$(1)/reports/clock_$(corner).txt)
+	$(PYTHON) scripts/check_clock.py --reports $(BUILD)/$(1)/reports --name wadena_bpu_$(1)$(NAME_SUFFIX) \
+	    --skew-ps $(CLOCK_SKEW_TARGET_PS) --insertion-ps $(CLOCK_INSERTION_TARGET_PS) --slew-ps $(CLOCK_SLEW_LIMIT_PS)
+endef
+
+$(foreach rev,$(REVS),$(eval $(call clock_check,$(rev))))
+
+.PHONY: check-clock $(foreach rev,$(REVS),check-clock-$(rev))
+check-clock: $(foreach rev,$(REVS),check-clock-$(rev))
 
 # Hold the routing stage's global route to no overflow before detailed routing
 check-overflow: $(foreach rev,$(REVS),$(BUILD)/$(rev)/7_route.odb)
@@ -444,20 +475,44 @@ check-pins: $(foreach rev,$(REVS),$(BUILD)/$(rev)/$(ROUTED).odb)
 # Show the routed checks failing on broken copies of revision A
 check-routed-bad: $(BUILD)/a/$(ROUTED).odb
 	$(OPENROAD) -no_init -python tests/cases/bad_routed.py --config flow/config.mk \
-	    --def $(BUILD)/a/$(ROUTED).def --out build/flow/bad_routed
+	    --def $(BUILD)/a/$(ROUTED).def --sdc $(SDC_FUNC) --out build/flow/bad_routed$(NAME_SUFFIX)
 
-# Rebuild both revisions to GDS, then the release 1.1 ECO of each, run the sign-off on all four,
-# one at a time, and the own checks
-# The release 1.0 layouts must equal the digests of their release record. The checks cover
-# equivalence, the four-state run, the scan shift and the testbench's short runs of the final
-# netlists, the timing models against the port budgets, and the committed views, for release 1.0
-# and for the ECO layouts. SIGNOFF_FLAGS=--release runs the sign-off with the release bars.
+# Rebuild every layout and run the sign-off on all six configurations, and the own checks
+# Release 1.0 and its ECO (release 1.1) build beside the grade, one stage at a time each, so
+# that the two builds take 8 and 7 threads. The layouts of releases 1.0 and 1.1 must equal the
+# digests of their release records. The sign-off runs go SIGNOFF_PARALLEL at a time, each
+# with SIGNOFF_JOBS workers, and the own checks after them. The checks cover equivalence, the
+# four-state run, the scan shift and the testbench's short runs of the final netlists, the
+# timing models against the port budgets, and the committed views, of every layout.
+# SIGNOFF_FLAGS=--release runs the sign-off with the release bars.
 SIGNOFF_FLAGS ?=
-signoff:
+SIGNOFF_PARALLEL ?= 2
+SIGNOFF_JOBS ?= $(THREADS)
+
+.PHONY: release-layouts grade-layouts signoff-runs own-checks
+release-layouts:
 	$(MAKE) final
 	$(MAKE) views
 	$(MAKE) freeze freeze-views
-	$(MAKE) -k release-digests signoff-a signoff-b signoff-freeze-a signoff-freeze-b \
+
+grade-layouts:
+	$(MAKE) GRADE=1250 final
+	$(MAKE) GRADE=1250 views
+
+signoff-runs:
+	$(MAKE) -j$(SIGNOFF_PARALLEL) -k SIGNOFF_JOBS=$(SIGNOFF_JOBS) signoff-a signoff-b signoff-freeze-a signoff-freeze-b \
+	    grade-signoff-a grade-signoff-b
+
+own-checks:
+	$(MAKE) -k release-digests freeze-release-digests grade-area \
 	    check-overflow check-pins check-slvt check-macro-hold check-routed check-results \
 	    checks gatesim-routed timing-model views-check \
-	    freeze-own-checks freeze-checks freeze-gatesim
+	    freeze-own-checks freeze-checks freeze-gatesim \
+	    grade-check-overflow grade-check-pins grade-check-slvt grade-check-macro-hold grade-check-routed \
+	    grade-check-results grade-check-clock-a grade-check-clock-b grade-checks grade-gatesim grade-timing-model \
+	    grade-views-check
+
+signoff:
+	$(MAKE) synth grade-sources grade-synth
+	$(MAKE) -j2 release-layouts grade-layouts
+	$(MAKE) -k signoff-runs own-checks

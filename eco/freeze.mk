@@ -273,6 +273,14 @@ release-digests: $(foreach rev,$(REVS),$(BUILD)/$(rev)/final.def $(BUILD)/$(rev)
 	    $(foreach rev,$(REVS),--file build/$(rev)/final.def=$(BUILD)/$(rev)/final.def \
 	    --file build/$(rev)/views/wadena_bpu_$(rev).gds=$(BUILD)/$(rev)/final.gds)
 
+# Compare the ECO layouts with the digests of the release 1.1 record
+RELEASE_1_1_RECORD := runs/release_1_1.rst
+.PHONY: freeze-release-digests
+freeze-release-digests: $(foreach rev,$(FREEZE_REVS),$(FREEZE_DIR)/$(rev)/final.def $(FREEZE_DIR)/$(rev)/final.gds)
+	$(PYTHON) scripts/check_release_digests.py --record $(RELEASE_1_1_RECORD) \
+	    $(foreach rev,$(FREEZE_REVS),--file $(FREEZE_DIR)/$(rev)/final.def=$(FREEZE_DIR)/$(rev)/final.def \
+	    --file $(FREEZE_DIR)/$(rev)/views/wadena_bpu_$(rev)_freeze.gds=$(FREEZE_DIR)/$(rev)/final.gds)
+
 # Show the digest check failing on an ECO layout in place of a released one
 release-digests-bad: $(FREEZE_DIR)/a/final.def
 	! $(PYTHON) scripts/check_release_digests.py --record $(RELEASE_1_0_RECORD) \
@@ -294,7 +302,7 @@ freeze-own-checks: freeze-check-pins freeze-check-slvt freeze-check-macro-hold f
 # Sign-off of each ECO layout
 .PHONY: $(foreach rev,$(FREEZE_REVS),signoff-freeze-$(rev))
 $(foreach rev,$(FREEZE_REVS),signoff-freeze-$(rev)): signoff-freeze-%: freeze-%
-	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/wadena_bpu_$*_freeze.toml --out build/flow/signoff/$*_freeze
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/wadena_bpu_$*_freeze.toml --out build/flow/signoff/$*_freeze
 
 # Large hand-off files of release 1.1 for the release manifest
 freeze_release_files = $(FREEZE_SYNTH_DIR)/wadena_bpu.v $(foreach rev,$(FREEZE_REVS),$(call freeze_view_base,$(rev)).gds \

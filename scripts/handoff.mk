@@ -86,7 +86,7 @@ timing-model-$(1): $(call view_base,$(1))_ss.lib $(call view_base,$(1))_func.sdc
         $(foreach corner,SS TT FF,$(BUILD)/$(1)/reports/clock_$(corner).txt)
 	$(PYTHON) scripts/check_timing_model.py --model $(call view_base,$(1))_ss.lib \
 	    --sdc $(call view_base,$(1))_func.sdc --pins $(call view_base,$(1))_pins.csv \
-	    --clock-reports $(BUILD)/$(1)/reports --signoff-config signoff/wadena_bpu_$(1).toml
+	    --clock-reports $(BUILD)/$(1)/reports --signoff-config signoff/wadena_bpu_$(1)$(NAME_SUFFIX).toml
 endef
 
 $(foreach rev,$(REVS),$(eval $(call timing_model,$(rev))))

@@ -1,0 +1,79 @@
+# Wadena-BPU 1.25 GHz grade
+
+# Copy the released sources, patch the copy to release 1.1, and patch it for the grade
+# The copy's design description points at the copy and runs the bench at 800 ps, and its
+# constraints/ holds the grade's functional SDC for the synthesis script.
+# The copy takes stamps of its own, which a grade build and a release build share.
+GRADE_SOURCE_STAMPS := $(GRADE_DIR)/source_stamps
+
+$(GRADE_SOURCE_STAMPS)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+$(GRADE_SRC)/design.json: $(addprefix $(GRADE_SOURCE_STAMPS)/,$(addsuffix .md5,$(FREEZE_RELEASED) $(FREEZE_PATCHES) \
+        $(GRADE_PATCHES) $(GRADE_SDC_FUNC)))
+	@rm -rf $(GRADE_SRC)
+	@mkdir -p $(GRADE_SRC)/constraints
+	@cp -r rtl model tb design.json $(GRADE_SRC)/
+	@for patch in $(FREEZE_PATCHES) $(GRADE_PATCHES); do \
+	    patch -p1 --quiet --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch || \
+	        { echo "grade: $$patch does not apply"; rm -f $@; exit 1; }; \
+	done
+	@cp $(GRADE_SDC_FUNC) $(GRADE_SRC)/constraints/wadena_bpu_func.sdc
+	@echo "grade: patched copy of the released sources in $(GRADE_SRC)"
+
+.PHONY: grade-sources
+grade-sources: $(GRADE_SRC)/design.json
+
+# Synthesis and netlist checks
+include tools/grade.mk
+
+ifeq ($(GRADE),)
+# Stages and checks of both grade revisions
+# Each runs in a grade build, in which both revisions go side by side.
+GRADE_JOBS := 2
+GRADE_TARGETS := floorplan place tree route final views pictures picture-final worst-paths early-a early-b \
+    check-floorplan check-floorplan-bad check-pins check-slvt check-macro-hold check-overflow check-routed \
+    check-results check-clock-a check-clock-b timing-model signoff-a signoff-b release-files
+.PHONY: $(addprefix grade-,$(GRADE_TARGETS)) grade-views-check grade-views-commit
+$(addprefix grade-,$(GRADE_TARGETS)): grade-%:
+	$(MAKE) --no-print-directory -j$(GRADE_JOBS) GRADE=1250 $*
+
+grade-views-check grade-views-commit: grade-%:
+	$(MAKE) --no-print-directory -j$(GRADE_JOBS) GRADE=1250 $*-grade
+else
+# Committed views of the grade
+# The abstract and pin list of each revision must equal release 1.0's apart from the
+# generator line, and the committed timing models and scan chains those just built.
+.PHONY: views-check-grade views-commit-grade release-files
+views-check-grade: $(foreach rev,$(REVS),$(call view_files,$(rev)))
+	@status=0; for rev in $(REVS); do \
+	    base=$(BUILD)/$$rev/views/wadena_bpu_$${rev}$(NAME_SUFFIX); \
+	    if cmp -s <(tail -n +2 $$base.lef) <(tail -n +2 $(COMMITTED_VIEWS)/wadena_bpu_$$rev.lef); then \
+	        echo "grade-views: PASS the abstract of revision $$rev equals release 1.0's"; \
+	    else echo "grade-views: FAIL the abstract of revision $$rev differs from release 1.0's"; status=1; fi; \
+	    if cmp -s $${base}_pins.csv $(COMMITTED_VIEWS)/wadena_bpu_$${rev}_pins.csv; then \
+	        echo "grade-views: PASS the pin list of revision $$rev equals release 1.0's"; \
+	    else echo "grade-views: FAIL the pin list of revision $$rev differs from release 1.0's"; status=1; fi; \
+	    for view in _ss.lib _tt.lib _ff.lib _scan_chains.txt; do \
+	        committed=$(COMMITTED_VIEWS)/wadena_bpu_$${rev}$(NAME_SUFFIX)$$view; \
+	        if cmp -s $$base$$view $$committed; then echo "grade-views: PASS $$committed is current"; \
+	        else echo "grade-views: FAIL $$committed differs from $$base$$view"; status=1; fi; \
+	    done; \
+	done; exit $$status
+
+# Copy the built views that neighbours build against into the committed folder
+views-commit-grade: $(foreach rev,$(REVS),$(call view_files,$(rev)))
+	@for rev in $(REVS); do for view in _ss.lib _tt.lib _ff.lib _scan_chains.txt; do \
+	    cp $(BUILD)/$$rev/views/wadena_bpu_$${rev}$(NAME_SUFFIX)$$view $(COMMITTED_VIEWS)/ && \
+	    echo "grade-views-commit: $(COMMITTED_VIEWS)/wadena_bpu_$${rev}$(NAME_SUFFIX)$$view"; \
+	done; done
+
+# Build the large hand-off files of the grade for the release manifest
+release-files: $(release_files)
+endif
+
+# Large hand-off files of the grade for the release manifest
+grade_release_files = $(GRADE_DIR)/synth/wadena_bpu.v $(foreach rev,$(GRADE_REVS),\
+    $(GRADE_DIR)/$(rev)/final.def $(GRADE_DIR)/$(rev)/final.odb $(addprefix $(GRADE_DIR)/$(rev)/views/wadena_bpu_$(rev)_1250,\
+    .gds .spef .v _power.v _func.sdc _shift.sdc))

@@ -1,0 +1,46 @@
+# Wadena-BPU 1.25 GHz grade settings
+
+# Every name here starts with GRADE_, because the release 1.0 stages take their settings by
+# prefix. The stage settings below are set only in a grade build (make GRADE=1250).
+GRADE_DIR := build/grade
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCHES := eco/grade/design.patch
+GRADE_SDC_FUNC := grade/wadena_bpu_1250_func.sdc
+GRADE_SDC_SHIFT := grade/wadena_bpu_1250_shift.sdc
+GRADE_REVS := a b
+
+# Both revisions build side by side, each at this thread count, at which a rebuild repeats.
+GRADE_THREADS := 7
+
+# Release 1.0's netlist area at scan size, from its floorplan record
+# The floorplan sizes the outline from it, so that the grade keeps release 1.0's outline.
+GRADE_OUTLINE_CELL_AREA := 5770.8
+
+# Standard-cell area that the grade's netlist may add to release 1.0's (um2)
+# Revision B stands at 65.20% of its 25,247 um2 core against a band top of 65.5%.
+GRADE_AREA_BUDGET := 75
+
+ifneq ($(GRADE),)
+ifneq ($(GRADE),1250)
+$(error GRADE must be 1250, the only speed grade)
+endif
+
+# Grade build
+THREADS := $(GRADE_THREADS)
+BUILD := $(GRADE_DIR)
+NETLIST := $(GRADE_DIR)/synth/wadena_bpu.v
+SDC_FUNC := $(GRADE_SDC_FUNC)
+SDC_SHIFT := $(GRADE_SDC_SHIFT)
+STAMPS := $(GRADE_DIR)/stamps
+NAME_SUFFIX := _1250
+export FLOOR_CELL_AREA := $(GRADE_OUTLINE_CELL_AREA)
+
+# Routing
+# Revision B's first run kept one M3 overflow in the halo below the south-east corner of table 10's
+# high macro (x = 164.3 um, y = 51.3 um), where 21 nets climb from the row gap to the tile channel
+# against 20 tracks. Four of them join logic within 3 um of that gcell, but the 1.14 um reach of
+# the spreading took only the 12 cells of the halo. Twice that reach takes the 60 cells around
+# it, and more rounds give the spreading room to settle.
+ROUTE_SPREAD_REACH := 2.28
+ROUTE_SPREAD_ROUNDS := 5
+endif

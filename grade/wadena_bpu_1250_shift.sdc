@@ -1,0 +1,70 @@
+# Wadena-BPU scan shift mode, 1.25 GHz grade
+
+# Core clock, shifting
+create_clock -name clk -period 10000 [get_ports clk]
+
+# Register port clock, shifting
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+
+# Clock margins
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Hold the scan muxes in shift position and open every clock gate.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port environment
+set_load 4 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macros have only a typical view, so they carry twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set port [at_mean_arrival reg_clk]
+
+# Core ports and the core chains
+set core_inputs [get_ports {req_valid req_addr[*] upd_valid upd_addr[*] upd_branch[*] upd_taken[*] upd_mispredict[*] upd_token[*] rdr_valid rdr_id[*] scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_outputs [get_ports {req_ready rsp_valid rsp_taken[*] rsp_conf[*] rsp_token[*] upd_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# Register port and its chain
+# Chain 15 holds the reg_clk flops, so its ports are timed on reg_clk.
+set port_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*] scan_in[15]}]
+set port_outputs [get_ports {reg_ack reg_rdata[*] scan_out[15]}]
+set_input_delay {*}$port -max 4000 $port_inputs
+set_input_delay {*}$port -min 0 $port_inputs
+set_output_delay {*}$port -max 4000 $port_outputs
+set_output_delay {*}$port -min 0 $port_outputs
+
+# rst_n is asynchronous and enters a two-flop synchronizer, so only its wire to the first stage is bounded.
+set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
+# Cut hold on rst_n, because its synchronizer samples it at any time.
+set_false_path -hold -from [get_ports rst_n]
+
+# reg_rst_n is asynchronous and enters a two-flop synchronizer, so only its wire to the first stage is bounded.
+set_max_delay 800 -ignore_clock_latency -from [get_ports reg_rst_n]
+# Cut hold on reg_rst_n, because its synchronizer samples it at any time.
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# Crossings between clk and reg_clk
+# Bound the paths from clk to reg_clk, because the two clocks stay asynchronous to each other in shift.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Bound the paths from reg_clk to clk, because the two clocks stay asynchronous to each other in shift.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# Cut hold from clk to reg_clk, because the synchronizers sample at any phase.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# Cut hold from reg_clk to clk, because the synchronizers sample at any phase.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

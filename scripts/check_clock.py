@@ -1,0 +1,68 @@
+# Clock tree figures of a final layout against their targets
+
+import argparse
+import os
+import sys
+
+CORNERS = ["SS", "TT", "FF"]
+
+
+def read_report(path):
+    figures = {}
+    with open(path) as channel:
+        for line in channel:
+            words = line.split()
+            if len(words) == 2:
+                figures[words[0]] = words[1]
+    return figures
+
+
+def figure(figures, name, path):
+    if name not in figures:
+        sys.exit(f"clock-check: FAIL {path} has no {name}")
+    try:
+        return float(figures[name])
+    except ValueError:
+        sys.exit(f"clock-check: FAIL {name} in {path} is not a number: {figures[name]}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--reports", required=True, help="folder of clock_SS.txt, clock_TT.txt and clock_FF.txt")
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--skew-ps", type=float, required=True, help="largest clk skew at SS")
+    parser.add_argument("--insertion-ps", type=float, required=True, help="clk mean insertion at SS must stay under this")
+    parser.add_argument("--slew-ps", type=float, required=True, help="largest slew at a clock pin, every corner")
+    args = parser.parse_args()
+
+    status = 0
+    for corner in CORNERS:
+        path = os.path.join(args.reports, f"clock_{corner}.txt")
+        if not os.path.isfile(path):
+            sys.exit(f"clock-check: FAIL no clock report {path}")
+        figures = read_report(path)
+        skew = figure(figures, "clk_skew_ps", path)
+        insertion = figure(figures, "clk_insertion_mean_ps", path)
+        slew = max(figure(figures, "macro_clock_slew_max_ps", path), figure(figures, "register_clock_slew_max_ps", path))
+        print(f"clock-check: {args.name} at {corner}: clk skew {skew:.1f} ps, mean insertion {insertion:.1f} ps, "
+              f"largest clock slew {slew:.1f} ps")
+
+        # Hold the slow corner's skew and insertion, and every corner's slew
+        if corner == "SS":
+            if skew > args.skew_ps:
+                print(f"clock-check: FAIL {args.name} clk skew at SS {skew:.1f} ps is over {args.skew_ps:.1f} ps")
+                status = 1
+            if insertion >= args.insertion_ps:
+                print(f"clock-check: FAIL {args.name} clk mean insertion at SS {insertion:.1f} ps is not under "
+                      f"{args.insertion_ps:.1f} ps")
+                status = 1
+        if slew > args.slew_ps:
+            print(f"clock-check: FAIL {args.name} clock slew at {corner} {slew:.1f} ps is over {args.slew_ps:.1f} ps")
+            status = 1
+    if status == 0:
+        print(f"clock-check: PASS {args.name}")
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
