@@ -36,7 +36,10 @@ BUILD := build/flow/stub/t$(STUB_TABLES)
 export FLOOR_CELL_AREA := $(FLOOR_ASSUMED_CELL_AREA)
 endif
 
-.SECONDARY:
+# Keep every file that a rule makes
+# No file is intermediate. With .SECONDARY, make took a content stamp that it met first below a
+# target not yet built for an intermediate file, and then remade every stage that names the stamp.
+.NOTINTERMEDIATE:
 
 # Layout views for the GDS merge
 # The macros ship no layout, so they stay empty cells in the GDS.

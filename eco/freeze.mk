@@ -48,6 +48,10 @@ FREEZE_LEFS = $(foreach flavor,$(VT_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_
     $(PLATFORM_DIR)/lef/$(FLOOR_TABLE_MACRO).lef $(PLATFORM_DIR)/lef/$(FLOOR_CKPT_MACRO).lef
 SETTINGS_freeze := $(filter FREEZE_%,$(.VARIABLES))
 
+# Write the settings stamp after the patched copy, whose file list FREEZE_RTL takes, so that a
+# parallel build does not stamp an empty list and make the ECO again in its next make
+$(STAMPS)/settings/freeze.txt: | $(FREEZE_SRC)/design.json
+
 # ECO of one revision
 # $(1) revision
 define freeze_revision
