@@ -444,16 +444,16 @@ check-slvt: $(foreach rev,$(REVS),$(BUILD)/$(rev)/$(ROUTED).odb)
 check-macro-hold: $(foreach rev,$(REVS),$(BUILD)/$(rev)/$(ROUTED).odb)
 	$(OPENROAD) -no_init -python scripts/check_macro_hold.py $(foreach rev,$(REVS),$(BUILD)/$(rev)/$(ROUTED).def)
 
-# Hold the clk tree of each final layout to the specification's skew and insertion at SS, and
-# every clock pin's slew to the limit at each corner
+# Hold the clk tree of each final layout to the specification's skew and insertion, and every
+# clock pin's slew to the limit, at each corner
 CLOCK_SKEW_TARGET_PS := 25
-CLOCK_INSERTION_TARGET_PS := 200
+CLOCK_INSERTION_TARGETS_PS := SS=200,TT=150,FF=125
 CLOCK_SLEW_LIMIT_PS := 60
 
 define clock_check
 check-clock-$(1): $(foreach corner,SS TT FF,$(BUILD)/$(1)/reports/clock_$(corner).txt)
 	$(PYTHON) scripts/check_clock.py --reports $(BUILD)/$(1)/reports --name wadena_bpu_$(1)$(NAME_SUFFIX) \
-	    --skew-ps $(CLOCK_SKEW_TARGET_PS) --insertion-ps $(CLOCK_INSERTION_TARGET_PS) --slew-ps $(CLOCK_SLEW_LIMIT_PS)
+	    --skew-ps $(CLOCK_SKEW_TARGET_PS) --insertion-ps $(CLOCK_INSERTION_TARGETS_PS) --slew-ps $(CLOCK_SLEW_LIMIT_PS)
 endef
 
 $(foreach rev,$(REVS),$(eval $(call clock_check,$(rev))))

@@ -28,13 +28,19 @@ grade-sources: $(GRADE_SRC)/design.json
 # Synthesis and netlist checks
 include tools/grade.mk
 
+# Hold the grade's standard-cell area to its budget over release 1.0's netlist
+.PHONY: grade-area
+grade-area: $(GRADE_DIR)/synth/wadena_bpu.v $(SYNTH_DIR)/wadena_bpu.v
+	$(PYTHON) scripts/check_area_budget.py --released $(SYNTH_DIR)/summary.txt --grade $(GRADE_DIR)/synth/summary.txt \
+	    --budget $(GRADE_AREA_BUDGET)
+
 ifeq ($(GRADE),)
 # Stages and checks of both grade revisions
 # Each runs in a grade build, in which both revisions go side by side.
 GRADE_JOBS := 2
 GRADE_TARGETS := floorplan place tree route final views pictures picture-final worst-paths early-a early-b \
     check-floorplan check-floorplan-bad check-pins check-slvt check-macro-hold check-overflow check-routed \
-    check-results check-clock-a check-clock-b timing-model signoff-a signoff-b release-files
+    check-results check-clock-a check-clock-b timing-model signoff-a signoff-b release-files pins-check
 .PHONY: $(addprefix grade-,$(GRADE_TARGETS)) grade-views-check grade-views-commit
 $(addprefix grade-,$(GRADE_TARGETS)): grade-%:
 	$(MAKE) --no-print-directory -j$(GRADE_JOBS) GRADE=1250 $*
@@ -60,6 +66,15 @@ views-check-grade: $(foreach rev,$(REVS),$(call view_files,$(rev)))
 	        if cmp -s $$base$$view $$committed; then echo "grade-views: PASS $$committed is current"; \
 	        else echo "grade-views: FAIL $$committed differs from $$base$$view"; status=1; fi; \
 	    done; \
+	done; exit $$status
+
+# Compare each revision's pin list with release 1.0's
+.PHONY: pins-check
+pins-check: $(foreach rev,$(REVS),$(call view_base,$(rev))_pins.csv)
+	@status=0; for rev in $(REVS); do \
+	    if cmp -s $(BUILD)/$$rev/views/wadena_bpu_$${rev}$(NAME_SUFFIX)_pins.csv $(COMMITTED_VIEWS)/wadena_bpu_$${rev}_pins.csv; then \
+	        echo "grade-pins: PASS the pin list of revision $$rev equals release 1.0's"; \
+	    else echo "grade-pins: FAIL the pin list of revision $$rev differs from release 1.0's"; status=1; fi; \
 	done; exit $$status
 
 # Copy the built views that neighbours build against into the committed folder

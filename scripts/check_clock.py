@@ -30,10 +30,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True, help="folder of clock_SS.txt, clock_TT.txt and clock_FF.txt")
     parser.add_argument("--name", required=True)
-    parser.add_argument("--skew-ps", type=float, required=True, help="largest clk skew at SS")
-    parser.add_argument("--insertion-ps", type=float, required=True, help="clk mean insertion at SS must stay under this")
+    parser.add_argument("--skew-ps", type=float, required=True, help="largest clk skew, every corner")
+    parser.add_argument("--insertion-ps", required=True,
+                        help="clk mean insertion that each corner must stay under, as SS=200,TT=150,FF=125")
     parser.add_argument("--slew-ps", type=float, required=True, help="largest slew at a clock pin, every corner")
     args = parser.parse_args()
+
+    # Read the insertion target of each corner
+    insertion_targets = {}
+    for entry in args.insertion_ps.split(","):
+        corner, _, value = entry.partition("=")
+        if corner not in CORNERS or not value:
+            sys.exit(f"clock-check: FAIL cannot read the insertion target {entry!r}")
+        insertion_targets[corner] = float(value)
+    if sorted(insertion_targets) != sorted(CORNERS):
+        sys.exit(f"clock-check: FAIL the insertion targets name {sorted(insertion_targets)}, not {CORNERS}")
 
     status = 0
     for corner in CORNERS:
@@ -47,15 +58,14 @@ def main():
         print(f"clock-check: {args.name} at {corner}: clk skew {skew:.1f} ps, mean insertion {insertion:.1f} ps, "
               f"largest clock slew {slew:.1f} ps")
 
-        # Hold the slow corner's skew and insertion, and every corner's slew
-        if corner == "SS":
-            if skew > args.skew_ps:
-                print(f"clock-check: FAIL {args.name} clk skew at SS {skew:.1f} ps is over {args.skew_ps:.1f} ps")
-                status = 1
-            if insertion >= args.insertion_ps:
-                print(f"clock-check: FAIL {args.name} clk mean insertion at SS {insertion:.1f} ps is not under "
-                      f"{args.insertion_ps:.1f} ps")
-                status = 1
+        # Hold each corner's skew, insertion and slew
+        if skew > args.skew_ps:
+            print(f"clock-check: FAIL {args.name} clk skew at {corner} {skew:.1f} ps is over {args.skew_ps:.1f} ps")
+            status = 1
+        if insertion >= insertion_targets[corner]:
+            print(f"clock-check: FAIL {args.name} clk mean insertion at {corner} {insertion:.1f} ps is not under "
+                  f"{insertion_targets[corner]:.1f} ps")
+            status = 1
         if slew > args.slew_ps:
             print(f"clock-check: FAIL {args.name} clock slew at {corner} {slew:.1f} ps is over {args.slew_ps:.1f} ps")
             status = 1
