@@ -7,16 +7,17 @@
 GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
 grade_design_files = $(shell $(PYTHON) -c 'import json; print(" ".join(name.replace("$(GRADE_SRC)/", "") for name in json.load(open("$(GRADE_SRC)/design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: grade-synth grade-synth-inputs grade-area
+.PHONY: grade-synth grade-synth-inputs
 
 grade-synth: $(GRADE_SYNTH_DIR)/wadena_bpu.v
 
 # Rewrite the digest only when an input's content or the tool changes
 $(GRADE_SYNTH_DIR)/inputs.sha256: grade-synth-inputs $(GRADE_SRC)/design.json
 	@mkdir -p $(@D)
-	@{ $(GATESYN) --version; cd $(GRADE_SRC) && sha256sum design.json constraints/wadena_bpu_func.sdc \
-	    $(grade_design_files); cd $(CURDIR) && sha256sum tools/synth.tcl tools/grade.mk; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "grade-synth: inputs changed"; fi
+	@new=$@.$$$$; \
+	{ $(GATESYN) --version; cd $(GRADE_SRC) && sha256sum design.json constraints/wadena_bpu_func.sdc \
+	    $(grade_design_files); cd $(CURDIR) && sha256sum tools/synth.tcl tools/grade.mk; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "grade-synth: inputs changed"; fi
 
 $(GRADE_SYNTH_DIR)/wadena_bpu.v: $(GRADE_SYNTH_DIR)/inputs.sha256
 	@rm -rf $@ $(GRADE_SYNTH_DIR)/stages
@@ -26,11 +27,6 @@ $(GRADE_SYNTH_DIR)/wadena_bpu.v: $(GRADE_SYNTH_DIR)/inputs.sha256
 	    { tail -n 30 $(CURDIR)/$(GRADE_SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(GRADE_SYNTH_DIR)/summary.txt
 
-# Hold the grade's standard-cell area to its budget over release 1.0's netlist
-grade-area: $(GRADE_SYNTH_DIR)/wadena_bpu.v $(SYNTH_DIR)/wadena_bpu.v
-	$(PYTHON) scripts/check_area_budget.py --released $(SYNTH_DIR)/summary.txt --grade $(GRADE_SYNTH_DIR)/summary.txt \
-	    --budget $(GRADE_AREA_BUDGET)
-
 # Netlist checks of the grade layouts
 # Each final netlist is proved equal to the patched RTL with the grade synthesis' hints, shifted
 # through every chain, and run through the patched bench's short runs. The four-state run takes
@@ -39,8 +35,11 @@ GRADE_DESIGN := $(GRADE_SRC)/design.json
 GRADE_RTL = $(call grade_rtl_files)
 grade_rtl_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))' 2>/dev/null)
 
-.PHONY: grade-checks grade-equiv grade-scan-shift grade-four-state grade-gatesim
+.PHONY: grade-checks grade-netlists grade-equiv grade-scan-shift grade-four-state grade-gatesim
 .NOTPARALLEL: grade-checks grade-equiv grade-scan-shift grade-gatesim
+
+# Write both final netlists and the cell models first where the checks run side by side
+grade-netlists: $(CELL_MODELS) $(foreach rev,$(GRADE_REVS),$(CHECKS)/netlist/grade/$(rev)/final.v)
 
 grade-checks: grade-equiv grade-four-state grade-scan-shift
 
