@@ -35,16 +35,6 @@ STAMPS := $(GRADE_DIR)/stamps
 NAME_SUFFIX := _1250
 export FLOOR_CELL_AREA := $(GRADE_OUTLINE_CELL_AREA)
 
-# Clock tree
-# With the released settings the grade's final trees came out 30.6 ps (A) and 27.2 ps (B) skewed
-# at SS against the 25 ps target: the tree builder stopped at 19.3 ps under its 25 ps bound, and
-# the macro leaves and the repairs behind it added 11 ps. Bounded at 10 ps with every buffer
-# size, it padded the early branches with small buffers and the mean insertion at SS rose from
-# 190 to 204 ps, over the 200 ps target. Without BUFx4 and BUFx6f it reaches 12.8 ps and keeps
-# the insertion at 190 ps.
-CTS_MAX_SKEW := 10
-CTS_BUFFERS := BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-
 # Routing
 # Revision B's first run kept one M3 overflow in the halo below the south-east corner of table 10's
 # high macro (x = 164.3 um, y = 51.3 um), where 21 nets climb from the row gap to the tile channel
