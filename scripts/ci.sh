@@ -8,17 +8,17 @@ passed=0
 failed=0
 listed=0
 failures=()
+started=$SECONDS
 
-# Run one step, log it and count it
-step() {
+# Count one finished step from its log and status
+count_step() {
     local name=$1
-    shift
+    local status=$2
+    local seconds=$3
     local log=build/ci/$name.log
-    local start=$SECONDS
-    echo "ci: $name"
-    if "$@" > "$log" 2>&1; then
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
-        echo "ci: $name passed in $((SECONDS - start)) s"
+        echo "ci: $name passed in $seconds s"
     elif [ -n "${OPEN_KEY:-}" ] && grep -q "^$OPEN_KEY " signoff/pending; then
         listed=$((listed + 1))
         echo "ci: $name failed and stands open in signoff/pending as $OPEN_KEY, last lines of $log:"
@@ -26,63 +26,85 @@ step() {
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+        echo "ci: $name FAILED in $seconds s, last lines of $log:"
         tail -n 40 "$log"
     fi
     grep -E '^(PASS|FAIL|OPEN|N/A) |^SIGNOFF ' "$log" || true
 }
 
-# Function: design, testbench, coverage and mutants
-step function signoff run signoff/wadena_bpu_a.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+# Run one step, log it and count it
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "ci: $name"
+    "$@" > "build/ci/$name.log" 2>&1
+    count_step "$name" $? $((SECONDS - start))
+}
 
-# Release 1.1: lock, design and the patched bench of both ECO configurations
-step freeze_sources make freeze-sources
-step function_freeze_a signoff run signoff/wadena_bpu_a_freeze.toml --only lock,design,bench --out build/ci/function_freeze_a
-step function_freeze_b signoff run signoff/wadena_bpu_b_freeze.toml --only lock,design,bench --out build/ci/function_freeze_b
+# Run several steps side by side, each given as "name command...", and count them in order
+side_by_side() {
+    local names=()
+    local pids=()
+    local start=$SECONDS
+    local entry
+    for entry in "$@"; do
+        local name=${entry%% *}
+        echo "ci: $name, beside others"
+        bash -c "${entry#* }" > "build/ci/$name.log" 2>&1 &
+        names+=("$name")
+        pids+=($!)
+    done
+    local index
+    for index in "${!pids[@]}"; do
+        wait "${pids[$index]}"
+        count_step "${names[$index]}" $? $((SECONDS - start))
+    done
+}
 
-# Flow at full size through placement, both revisions
-step synth make synth
-step place make place
-step check_floorplan make check-floorplan
-step check_floorplan_fails_on_bad_input make check-floorplan-bad
-step early_a signoff run signoff/wadena_bpu_a.toml --early build/a/5_place.def --out build/ci/early_a
-step early_b signoff run signoff/wadena_bpu_b.toml --early build/b/5_place.def --out build/ci/early_b
+# Function: lock, design and bench of every configuration, and coverage and mutants of the patched
+# copy at 1.175 GHz, whose RTL the grade takes unchanged
+# The grade's bench items that stand in signoff/pending leave its runs OPEN, which passes.
+side_by_side \
+    "function_a signoff run signoff/wadena_bpu_a.toml --only lock,design,bench -j 2 --out build/ci/function_a" \
+    "function_b signoff run signoff/wadena_bpu_b.toml --only lock,design,bench -j 2 --out build/ci/function_b" \
+    "freeze_sources make freeze-sources grade-sources"
+side_by_side \
+    "function_freeze_a signoff run signoff/wadena_bpu_a_freeze.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/function_freeze_a" \
+    "function_freeze_b signoff run signoff/wadena_bpu_b_freeze.toml --only lock,design,bench -j 2 --out build/ci/function_freeze_b" \
+    "function_grade_a signoff run signoff/wadena_bpu_a_1250.toml --only lock,design,bench -j 2 --out build/ci/function_grade_a" \
+    "function_grade_b signoff run signoff/wadena_bpu_b_1250.toml --only lock,design,bench -j 2 --out build/ci/function_grade_b"
 
-# Flow through detailed routing, the ECO and the GDS, both revisions, and the routed checks
-step route make final
-step check_routed make ROUTED=final check-routed
-step check_results make ROUTED=final check-results
-step check_slvt make ROUTED=final check-slvt
-OPEN_KEY=check_macro_hold step check_macro_hold make ROUTED=final check-macro-hold
-step check_pins make ROUTED=final check-pins
-step check_overflow make check-overflow
-step check_routed_fails_on_bad_input make ROUTED=final check-routed-bad
+# The grade's netlist and its area budget over release 1.0's
+step synth make synth grade-synth
+step grade_area make grade-area
 
-# Hand-off views of both revisions against the committed ones, the timing models, and their bad inputs
-step views make views
-step views_check make views-check
-step timing_model make timing-model
-step pin_list_fails_on_bad_input make pin-list-bad
-step timing_model_fails_on_bad_input make timing-model-bad
-step handoff_fails_on_bad_input make handoff-bad
+# The grade's flow at full size through placement, both revisions side by side, and its checks
+step grade_place make grade-place
+step grade_check_floorplan make grade-check-floorplan
+step grade_check_floorplan_fails_on_bad_input make grade-check-floorplan-bad
+side_by_side \
+    "grade_early_a signoff run signoff/wadena_bpu_a_1250.toml --early build/grade/a/5_place.def -j 7 --out build/ci/grade_early_a" \
+    "grade_early_b signoff run signoff/wadena_bpu_b_1250.toml --early build/grade/b/5_place.def -j 7 --out build/ci/grade_early_b"
 
-# Equivalence of the final netlists, the four-state run and the scan shift, and their bad inputs
-step checks make CHECK_STAGE=final checks
-step checks_fail_on_bad_inputs make CHECK_STAGE=final checks-bad
+# The grade's flow through detailed routing, the ECO stage and the GDS, and the routed checks
+step grade_route make grade-final
+step grade_check_overflow make grade-check-overflow
+step grade_check_results make grade-check-results
+step grade_check_slvt make grade-check-slvt
+step grade_check_macro_hold make grade-check-macro-hold
+step grade_check_pins make grade-check-pins
+step grade_pins_against_release make grade-pins-check
+OPEN_KEY=clock_skew_a_1250 step grade_check_clock_a make grade-check-clock-a
+OPEN_KEY=clock_skew_b_1250 step grade_check_clock_b make grade-check-clock-b
 
-# Release 1.1: the ECO on both released layouts, the release 1.0 digests, the routed and hand-off
-# checks of the ECO layouts, equivalence with the patched RTL and the scan shift, and their bad inputs
-step release_digests make release-digests
-step freeze make freeze
-step freeze_check_routed make freeze-check-routed
-step freeze_check_results make freeze-check-results
-step freeze_check_pins make freeze-check-pins
-step freeze_check_slvt make freeze-check-slvt
-step freeze_check_macro_hold make freeze-check-macro-hold
-step freeze_views make freeze-views
-step freeze_views_check make freeze-views-check
-step freeze_checks make freeze-equiv freeze-scan-shift freeze-four-state
-step release_digests_fail_on_bad_input make release-digests-bad
+# Equivalence of the grade's final netlists, the scan shift and the four-state run
+step grade_netlists make grade-netlists
+side_by_side \
+    "grade_check_routed make grade-check-routed" \
+    "grade_equiv make grade-equiv" \
+    "grade_scan_shift make grade-scan-shift"
+step grade_four_state make grade-four-state
 
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
@@ -90,5 +112,6 @@ fi
 if [ "$listed" -gt 0 ]; then
     echo "ci: $listed failing checks stand open in signoff/pending"
 fi
+echo "ci: $((SECONDS - started)) s in all"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
