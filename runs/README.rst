@@ -80,7 +80,25 @@ commit 2cf9ddd, ECO     A    signed off (1)   +36.1     0.0       +3.0      --  
 commit 2cf9ddd, ECO     B    failed a goal    +34.6     0.0       +4.9      --        0      16,462    release_1_1.rst
 release clone, ECO      A    signed off (2)   +36.1     0.0       +3.0      --        0      16,476    release_1_1.rst
 release clone, ECO      B    signed off (2)   +34.6     0.0       +4.9      --        0      16,462    release_1_1.rst
+1.1 layouts at 800 ps   A    final (timed)    -19.4     -290.1    --        --        0      --        grade_trial.rst
+1.1 layouts at 800 ps   B    final (timed)    -24.5     -229.4    --        --        0      --        grade_trial.rst
+grade trial, 800 ps     A    placed           -30.6     -164.3    +16.2     --        --     16,262    grade_trial.rst
+grade trial, 800 ps     B    placed           -0.6      -0.6      +16.4     --        --     16,303    grade_trial.rst
+grade trial, 800 ps     A    routed           +28.2     0.0       +0.2      0         0      --        grade_trial.rst
+grade trial, 800 ps     B    routed           +29.7     0.0       -3.7      1         0      --        grade_trial.rst
+grade, M3 at 15%        A    final            +21.0     0.0       +5.3      0         0      --        grade_trial.rst
+grade, M3 at 15%        B    final            +33.8     0.0       +5.2      1         0      --        grade_trial.rst
+grade, tree 10 ps       A    final            +37.7     0.0       +4.0      0         0      --        grade_clock_tree.rst
+grade, tree 10 ps x8+   A    final            +15.5     0.0       +5.3      0         0      16,505    grade_clock_tree.rst
+grade, tree 10 ps x8+   B    final            +31.0     0.0       +5.2      0         0      16,549    grade_clock_tree.rst
+commit 1bd23f4, grade   A    final            +28.2     0.0       +5.1      0         0      16,587    grade_closure.rst
+commit 1bd23f4, grade   B    final            +30.0     0.0       +5.4      0         0      16,495    grade_closure.rst
+commit 1bd23f4, grade   A    signed off       +35.9      0.0       +5.1      0         0      16,587    grade_closure.rst
+commit 1bd23f4, grade   B    signed off       +34.3      0.0       +5.2      0         0      16,495    grade_closure.rst
 ======================  ===  ===============  ========  ========  ========  ========  =====  ========  ========================
+
+The grade's rows come from the 1.25 GHz grade at 800 ps. Its area column gives the cells, taps and macros over which
+utilization is counted. The rows timed at 800 ps on release 1.1's layouts were not built again.
 
 The ECO rows of release 1.1 route only the nets that the ECO touches, so they have no overflow figure of their
 own. The signed-off rows give sign-off's own figures: setup and hold at the worst corner and mode, on its own
