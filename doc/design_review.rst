@@ -4,9 +4,9 @@ Wadena-BPU design review
 The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and
 worked concrete cases through it. A second review of the plan followed with four more cases, and a third review
 read the design as it stood after both revisions first passed sign-off. Later reviews read release 1.0, the plan of
-release 1.1 and its ECO. Each fault below was shown with a failing
-case, and the plan was corrected for each. No requirement was eased. The last column names the
-test or run that covers the fault, and its state in this revision of the project.
+release 1.1 and its ECO, release 1.1 itself, the plan of the 1.25 GHz grade and the grade's implementation. Each
+fault below was shown with a failing case, and the plan was corrected for each. No requirement was eased. The last
+column names the test or run that covers the fault, and its state in this revision of the project.
 
 First review
 ------------
@@ -342,3 +342,169 @@ and ran the cone script with 42 other seeds.
        flops and now inverts. The script and the documents say so.
      - The scan shift of every chain of both ECO layouts (``make freeze-scan-shift``) and the committed scan chain
        descriptions.
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read as released: the README, the release notes, the run records of the ECO and of the worst ends,
+the ECO's make rules and scripts, both ECO configurations and this table. No flow was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 28 26
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 26
+     - medium
+     - The release run of 1.1 started at one commit, was moved to a later one before its sign-off runs, and failed
+       ``views-check``, which was corrected and run again alone. No single run at one commit passed every check.
+     - A release run starts and ends at one commit with every own check in it. A failed check means a new run at
+       the corrected commit.
+     - The clean run of ``make signoff SIGNOFF_FLAGS=--release`` in the run record Release 1.2, with its commit and
+       duration.
+   * - 27
+     - low
+     - The ECO's goal on rerouted nets was raised after revision B missed it, so it bounded nothing.
+     - A grade's own goals are set before its runs, and a miss is listed with its cause. The grade sets no goal of
+       its own beyond the locked limits, and its misses stand in ``signoff/pending``.
+     - Both grade configurations and ``signoff/pending``.
+   * - 28
+     - medium
+     - CI took 71 minutes at release 1.1, and each new layout adds to it.
+     - CI builds only the layouts under work, the grade's, with both revisions side by side. The released layouts,
+       whose sources are locked, are rebuilt and compared with their digests by ``make signoff``, and the README
+       says what CI leaves out.
+     - CI's duration, in the run table.
+   * - 29
+     - low
+     - After a clean start ``make freeze`` built release 1.0 again from the floorplan, for reasons that make called
+       unknown.
+     - The bare ``.SECONDARY`` target made every target not yet built an intermediate file, and with it any
+       content stamp that make met first below one. Make then judged that stamp by its prerequisite ``FORCE``,
+       which never exists, and remade every stage that names it. ``.NOTINTERMEDIATE`` replaces it. The ECO's
+       settings stamp also waits for the patched copy, so that a parallel build does not stamp an empty file list.
+     - The rules were run with stand-in tools from an empty folder in the order of CI and of ``make signoff``: every
+       release 1.0 stage was made once, and a second ``make final`` made nothing. The clean release run's log.
+
+Review of the release 1.2 plan
+------------------------------
+
+One reviewer read the requirements, the plan with its section on the 1.25 GHz grade, the proposed grade limits, and
+the released design's specification, constraints, worst ends and release records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 28 26
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 30
+     - high
+     - Revision B's band top of 65.5% leaves 75.7 um2 of its core, and a fresh synthesis of the 1.1 copy came out
+       811 cells (about 52 um2) larger than release 1.0's netlist.
+     - The grade's netlist is held to an area budget at synthesis, +75 um2 over release 1.0's, and the area-neutral
+       levers come first.
+     - ``make grade-area`` (+14.4 um2) and the utilization of both grade layouts (run record Trial of the 1.25 GHz
+       grade).
+   * - 31
+     - high
+     - Six configurations signed off one after another take about five hours, past the time that a session can
+       land in.
+     - ``make signoff`` builds the grade beside release 1.0, runs the sign-offs two at a time, and no longer builds
+       release 1.0 twice.
+     - The duration and peak memory of the clean release run, in the run record Release 1.2.
+   * - 32
+     - medium
+     - Making the macro clock pins sinks of the tree from the start left leads of -13 to 21 ps and 2,720 hold
+       cells at release 1.0.
+     - The grade keeps the released method, with the register tree first and the macro leaves hung with their
+       lead.
+     - The clock reports per corner and the hold-cell check at the macro inputs of both grade layouts (run record
+       Clock tree of the 1.25 GHz grade).
+   * - 33
+     - medium
+     - The locked shift SDC bounds the resets and crossings at 851 ps, which the grade's 800 ps bound on every
+       mode fails.
+     - The grade has its own functional and shift SDCs, with 800 ps in both modes.
+     - Sign-off's constraint checks on both grade configurations.
+   * - 34
+     - declined
+     - A locked pending row ``*`` was said to cover no key, or to let a released configuration's regression be
+       listed.
+     - None. The row admits the grade's keys and the own scripts' keys. The released configurations list nothing,
+       and ``make signoff`` holds their layouts to their release digests.
+     - Sign-off's lock check, and the digest comparison of the four released layouts.
+
+Review of the 1.25 GHz grade
+----------------------------
+
+One reviewer who had no part in the grade read its constraints, settings, make rules, checks, CI steps, sign-off
+configurations and run record, and worked the budgets, the outline and pins, utilization, the release stamps, the
+clock figures and the faults through them on the built layouts, with Python on the DEFs and reports. The reviewer
+ran no flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 28 26
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 35
+     - high
+     - The ``clk`` skew at SS was 30.6 ps (A) and 27.2 ps (B) against 25 ps, the clock check failed, and nothing
+       listed the miss.
+     - Three tree settings were built. The grade keeps the one that misses least, and the misses stand in
+       ``signoff/pending`` with their figures: revision A's skew at SS (26.9 ps) and revision B's mean insertion at
+       FF (125.1 ps against 125).
+     - ``make grade-check-clock-a`` and ``-b`` in CI and ``make signoff``, and the run record Clock tree of the
+       1.25 GHz grade.
+   * - 36
+     - medium
+     - The clock check held skew and insertion only at SS, where the specification gives targets at every corner,
+       so revision A's 25.1 ps at TT passed.
+     - The check holds the skew and the insertion of every corner.
+     - The clock check on both grade layouts, and its planted slew fault.
+   * - 37
+     - medium
+     - CI started equivalence and the scan shift together, and both wrote the same final netlists on a clean
+       folder.
+     - A step of its own writes both netlists and the cell models first, and the synthesis digest takes a
+       temporary name of its own shell.
+     - CI's run from a clean clone.
+   * - 38
+     - medium
+     - Sign-off's rebuilt check named grade views that were not committed, so the pin fault failed without its
+       fault, and that fault damaged the pin list's header rather than a pin.
+     - The grade's timing models and scan chains are committed, and the fault moves one pin's x coordinate.
+     - Sign-off's rebuilt and faults checks on both grade configurations.
+   * - 39
+     - low
+     - CI compared the grade's revisions with each other but never with release 1.0's pin lists.
+     - ``make grade-pins-check`` in CI compares both grade pin lists with release 1.0's.
+     - CI.
+   * - 40
+     - low
+     - The trial record said that the grade holds back 15% of M3, which the settings no longer do, and gave no
+       figures of the final layouts.
+     - The record gives both fixes that were tried and the final figures.
+     - The run records Trial of the 1.25 GHz grade and Closure of the 1.25 GHz grade.
+   * - 41
+     - low
+     - The README still gave CI's duration of release 1.1 and did not say what CI leaves out.
+     - The README gives CI's steps, what it leaves to ``make signoff`` and its measured duration.
+     - The README.
+   * - 42
+     - low
+     - The area check stood in ``tools/`` though it names no tool, and no fault covered the clock check.
+     - The area check moved to ``grade/grade.mk``, and a fault plants a clock slew over the limit.
+     - Sign-off's faults check on both grade configurations.

@@ -273,6 +273,55 @@ Final DEF, database, GDS, netlists, SPEF, SDC         ``build/freeze/REV/`` and 
 ``make freeze-views-check`` compares the abstracts and pin lists with release 1.0's and the committed release 1.1
 views with those just built.
 
+1.25 GHz grade
+--------------
+
+Release 1.2 is the 1.25 GHz speed grade of both revisions, with release 1.1's function. Each grade revision drops
+into the place of its release 1.0 revision: the outline, the notch, every pin's place, layer and order, and the
+supply straps' pins are those of release 1.0, and the abstract and pin list equal release 1.0's apart from the
+generator line. Your floorplan, pin order and routing do not change. The timing models, netlists, parasitics,
+constraints and scan chain descriptions are new, because the grade is placed, clocked and routed afresh.
+
+====================================================  ==================================================
+Release 1.2 view                                      Where
+====================================================  ==================================================
+Timing models at SS, TT and FF                        ``views/wadena_bpu_REV_1250_CORNER.lib``
+Scan chain descriptions                               ``views/wadena_bpu_REV_1250_scan_chains.txt``
+Abstract, pin list                                    ``views/wadena_bpu_REV.lef``, ``_pins.csv`` (as 1.0)
+Final DEF, database, GDS, netlists, SPEF, SDC         ``build/grade/REV/`` and ``build/grade/REV/views/``
+====================================================  ==================================================
+
+``make grade-final grade-views`` builds both grade layouts and their views, and ``make grade-views-check`` compares
+the abstracts and pin lists with release 1.0's and the committed grade views with those just built.
+
+``clk`` runs at 800 ps at SS in the grade's functional mode, and ``reg_clk`` and scan shift at 10 ns as before. The
+delays outside the block are those of section Clocks, and the grade's constraints are
+``grade/wadena_bpu_1250_func.sdc`` and ``grade/wadena_bpu_1250_shift.sdc``. Each port path keeps 51 ps less inside
+the block than at 1.175 GHz. ``make grade-timing-model`` holds both grade models to these budgets, and the tightest
+group is again the update inputs:
+
+=================  ==============  ======================  ======================
+Port group         Budget inside   Margin, revision A      Margin, revision B
+=================  ==============  ======================  ======================
+Request inputs     435 ps          101.2 ps                125.6 ps
+Update inputs      305 ps          59.5 ps                 40.0 ps
+Redirect inputs    395 ps          129.5 ps                128.0 ps
+Response outputs   350 ps          112.8 ps                123.1 ps
+=================  ==============  ======================  ======================
+
+The grade's clock trees are built anew, so their insertion differs from release 1.0's:
+
+================  ==========================  ==========================  ==========================
+Revision, clock   SS (min, mean, max)         TT (min, mean, max)         FF (min, mean, max)
+================  ==========================  ==========================  ==========================
+A, ``clk``        174.0, 190.4, 204.5 ps      129.8, 144.0, 154.9 ps      106.4, 119.8, 130.5 ps
+B, ``clk``        174.4, 187.5, 201.7 ps      131.8, 140.5, 149.2 ps      108.3, 115.8, 125.2 ps
+A, ``reg_clk``    70.5, 71.5, 73.6 ps         52.5, 53.4, 55.1 ps         43.2, 44.0, 45.6 ps
+B, ``reg_clk``    84.0, 85.4, 86.9 ps         63.4, 64.6, 65.7 ps         52.7, 54.0, 55.1 ps
+================  ==========================  ==========================  ==========================
+
+The static drop is estimated with 2.66 mW for each macro, the specification's 2.5 mW scaled to 1.25 GHz.
+
 What rests on estimates
 -----------------------
 

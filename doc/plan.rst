@@ -472,6 +472,11 @@ is a set of patches that the build applies to a copy of the sources, and an ECO 
 the released databases of both revisions. Release 1.1, the counter freeze of section Registers, is made so. It adds
 11 cells to each revision and moves no released cell, pin, macro or clock-tree buffer.
 
+Release 1.2, the speed grade of section 1.25 GHz grade, takes release 1.1's patched copy with a further patch to
+its design description, which points at the grade's copy and runs the bench at 800 ps. It is synthesized anew and
+placed, clocked and routed anew in both revisions, inside release 1.0's outline and pins, while the released sources
+and the layouts of releases 1.0 and 1.1 stay as they are.
+
 Floorplan
 ---------
 
@@ -814,3 +819,93 @@ The kit ships no usable model of either macro, so the project has its own behavi
 rising edge, return the old row when a write hits the same row at the same edge, write only the bits whose mask is
 set, and keep the read data until the next read. The macros have only typical timing views, so every figure that
 rests on them is an estimate, and their timing carries a 10% derate.
+
+1.25 GHz grade
+--------------
+
+The core's faster bin runs ``clk`` at 1.25 GHz, 800 ps at SS, 0.63 V and 100 C. Release 1.2 is that speed grade of
+both revisions, with the function of release 1.1. ``reg_clk`` and scan shift stay at 100 MHz. The uncertainty
+stays 25 ps for setup and 8 ps for hold, the derate 5%, and 10% on the macros' typical-only views.
+
+Clocking and budgets
+~~~~~~~~~~~~~~~~~~~~
+
+==========  ===========  ===========  ===============
+Mode        ``clk``      ``reg_clk``  ``scan_en``
+==========  ===========  ===========  ===============
+func        800 ps       10 ns        0
+shift       10 ns        10 ns        1
+==========  ===========  ===========  ===============
+
+The external delays of the ports are the neighbours' wires and logic, which do not shrink with the clock, so they
+stay as in section Clocks and modes, and each port path loses the whole 51 ps inside the block. The crossings and
+the two reset inputs are bounded by 800 ps in both modes, so the grade has its own functional and shift constraint
+files. They differ from the released ones only in the ``clk`` period and those bounds.
+
+=================  ==============  ===========================================
+Port group         External delay  Time inside the block, from the mean arrival
+=================  ==============  ===========================================
+Request inputs     340 ps          800 - 340 - 25 = 435 ps
+Update inputs      470 ps          305 ps
+Redirect inputs    380 ps          395 ps
+Response outputs   425 ps          350 ps
+Register port      4 ns            10 ns less 4 ns and 25 ps, as before
+=================  ==============  ===========================================
+
+The static drop is held to 2% of the supply with 2.66 mW a macro, which is 2.5 mW scaled by 851/800.
+
+Netlist
+~~~~~~~
+
+Both revisions are built from one netlist. It is synthesized from the patched copy of release 1.1 by the released
+synthesis script against the grade's functional constraints, so at 800 ps. Revision B stood at 65.20% utilization
+at release 1.0, and its band ends at 65.5%, so the netlist may add at most 75 um2 of standard cells to release
+1.0's (A could take 165 um2). The grade's netlist holds 39,463 cells, 26 of them macros, and adds 14.4 um2.
+
+Floorplan
+~~~~~~~~~
+
+Each revision keeps release 1.0's outline, notch, macro places and every pin at its place, layer and order, so the
+grade drops into release 1.0's place on the chip. The floorplan sizes the outline from release 1.0's netlist area
+(5,770.8 um2 at scan size) rather than from the grade's, and so gives release 1.0's outline. The power grid is
+release 1.0's.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps release 1.0's method and settings: the register tree is built first, with a 25 ps bound, from the
+SLVT buffers ``BUFx4`` to ``BUFx16f``, and each macro clock pin is then hung up the tree with its lead at the fast
+corner, so no macro input needs a hold cell. Tighter trees were built and measured (run record Clock tree of the
+1.25 GHz grade). A 10 ps bound met the skew target but added 14 ps to every register's insertion, and a 10 ps bound
+with ``BUFx8`` and larger alone left revision A at 26.9 ps and put revision B over its utilization band. The grade's
+skew at SS therefore misses the 25 ps target, and the timing budgets count no gain from the tree.
+
+Routing
+~~~~~~~
+
+Revision B's first route kept one overflow on M3 in the halo below the south-east corner of table 10's high macro,
+where 21 nets climb from the row gap into the tile channel against 20 tracks. The routing stage spreads the cells
+around an overflow, and the grade takes the cells within 2.28 um of it, twice the released reach, over up to five
+rounds. Both revisions then start detailed routing with no overflow.
+
+Measured
+~~~~~~~~
+
+The final layouts of commit 1bd23f4, in sign-off's timing where the row says so and in the project's own checks
+otherwise (run record Closure of the 1.25 GHz grade):
+
+============================================  ======================  ======================
+Figure                                        Revision A              Revision B
+============================================  ======================  ======================
+Setup at 800 ps, worst corner (sign-off)      +35.9 ps                +34.3 ps
+Hold, worst corner (sign-off)                 +5.1 ps                 +5.2 ps
+Utilization of the final layout               60.31%                  65.33%
+SLVT share                                    13.73%                  21.29%
+Static drop, VDD and VSS (sign-off)           1.26%, 1.19%            1.26%, 1.16%
+``clk`` skew at SS                            30.6 ps                 27.2 ps
+``clk`` mean insertion at SS                  190.4 ps                187.5 ps
+Power on the workload (sign-off)              259.3 mW                259.3 mW
+============================================  ======================  ======================
+
+The skew misses its target in both revisions. The released bench's random run of seed 2 fails its stimulus goal at
+800 ps, so the grade does not pass sign-off until the bench changes.

@@ -2,7 +2,63 @@ Wadena-BPU release notes
 ========================
 
 Wadena-BPU is the conditional branch direction predictor of the server core, one flat ASAP7 hard macro at 1.175 GHz
-in two revisions built from one frozen netlist. These notes describe versions 1.1 and 1.0 of the hand-off.
+in two revisions built from one frozen netlist, and a 1.25 GHz speed grade of both. These notes describe versions
+1.2, 1.1 and 1.0 of the hand-off.
+
+Version 1.2
+-----------
+
+Version 1.2 is the 1.25 GHz speed grade of both revisions, for the core's faster bin: ``clk`` at 800 ps at SS,
+0.63 V and 100 C, with the function of version 1.1. ``reg_clk`` and scan shift stay at 100 MHz, and the port
+budgets keep their external delays, so each port path has 51 ps less inside the block. Each grade revision keeps
+version 1.0's outline, notch and pins, so it drops into version 1.0's place on the chip.
+
+The grade's netlist is synthesized from version 1.1's patched copy at 800 ps, and adds 14.4 um2 of standard cells to
+version 1.0's. Both revisions are placed, clocked and routed anew with the released flow scripts and the grade's own
+constraints, in ``build/grade``. The routing stage spreads the cells twice as far around an overflow as before.
+
+State
+~~~~~
+
+Version 1.2 is not released. Both grade layouts meet 800 ps in setup and hold, the outline, pins, utilization,
+SLVT share, drop and routing targets, but two items stand open in ``signoff/pending``:
+
+- The released testbench, which stays as it is while the grade is closed, fails one of its runs at 800 ps. Its
+  random run of seed 2 asserts that it reaches an edge at which the freeze drops a counted event, and at 800 ps it
+  reaches none, though every compare of the run passes. The same run reaches such edges at 851 ps. The bench,
+  coverage, mutant and gate-level checks of both grade configurations fail on that run.
+- The ``clk`` skew at SS is 30.6 ps (A) and 27.2 ps (B) against the specification's 25 ps, after three tree settings
+  were built (run record Clock tree of the 1.25 GHz grade).
+
+Contents
+~~~~~~~~
+
+The abstracts and pin lists of version 1.0 stand for version 1.2 unchanged, and ``make grade-views-check`` compares
+them. The timing models and scan chain descriptions are new and committed in ``views/``. The large files are built
+by ``make signoff`` and listed with their size and SHA-256 digest by ``make release``.
+
+==============================================  ===================================================================
+Item                                            Where
+==============================================  ===================================================================
+Constraints of both modes                       ``grade/wadena_bpu_1250_func.sdc``, ``_shift.sdc``
+Settings and make rules                         ``grade/settings.mk``, ``grade/grade.mk``, ``tools/grade.mk``
+Change to the design description                ``eco/grade/design.patch``, applied to ``build/grade/src``
+Synthesized netlist                             ``build/grade/synth/wadena_bpu.v`` (``make grade-synth``)
+Routed databases, final DEF and GDS             ``build/grade/REV/final.odb``, ``final.def``,
+                                                ``build/grade/REV/views/wadena_bpu_REV_1250.gds``
+Netlists with and without supplies, SPEF, SDC   ``build/grade/REV/views/``
+Timing models at SS, TT and FF                  ``views/wadena_bpu_REV_1250_CORNER.lib``
+Scan chain descriptions                         ``views/wadena_bpu_REV_1250_scan_chains.txt``
+Abstracts and pin lists                         ``views/wadena_bpu_REV.lef``, ``views/wadena_bpu_REV_pins.csv``
+Sign-off configurations and reports             ``signoff/wadena_bpu_REV_1250.toml``,
+                                                ``build/flow/signoff/REV_1250/report.json``
+==============================================  ===================================================================
+
+Known limits
+~~~~~~~~~~~~
+
+The known limits of version 1.0 hold for version 1.2 too, with the skew figures above. The static drop is an
+estimate that rests on the macros' Liberty power with 2.66 mW added for each macro.
 
 Version 1.1
 -----------
@@ -53,7 +109,8 @@ Known limits
 
 The known limits of version 1.0 below hold for version 1.1 too. The ECO adds no buffer and no hold cell, and its
 sign-off figures are within 0.1 ps of version 1.0's in setup and hold (run record Release 1.1). After a build from
-an empty folder, ``make freeze`` builds version 1.0 once more, with equal layouts, for a cause not found.
+an empty folder, ``make freeze`` built version 1.0 once more, with equal layouts. The make rules of version 1.2 remove
+the cause (design review, finding 29).
 
 Version 1.0
 -----------
