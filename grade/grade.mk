@@ -89,6 +89,12 @@ release-files: $(release_files)
 endif
 
 # Large hand-off files of the grade for the release manifest
+# A release build lists them beside those of releases 1.0 and 1.1, and has a grade build make them first.
 grade_release_files = $(GRADE_DIR)/synth/wadena_bpu.v $(foreach rev,$(GRADE_REVS),\
     $(GRADE_DIR)/$(rev)/final.def $(GRADE_DIR)/$(rev)/final.odb $(addprefix $(GRADE_DIR)/$(rev)/views/wadena_bpu_$(rev)_1250,\
     .gds .spef .v _power.v _func.sdc _shift.sdc))
+
+ifeq ($(GRADE),)
+release_files += $(grade_release_files)
+$(filter-out $(GRADE_DIR)/synth/wadena_bpu.v,$(grade_release_files)): | grade-release-files
+endif

@@ -108,7 +108,9 @@ What failed or was not checked
 ------------------------------
 
 - The bench, coverage, mutant and gate-level checks of both grade configurations fail on the random run of seed 2,
-  which reaches no edge at which the freeze drops an event at 800 ps. Every other bench run passes. On the
+  which reaches no edge at which the freeze drops an event at 800 ps. The sign-off's own build of the bench, run by
+  hand on the grade's RTL with ``+period_ns=0.851`` in place of 0.8, reaches 1,226 such edges and ends with BENCH
+  PASS, so the clock period alone moves the run off its goal. Every other bench run passes at 800 ps. On the
   synthesized and the final netlists the run fails from two of the four starts (random starts 2 and 3) and passes
   from the others, so its goal also depends on the power-up state. Coverage and the mutants did not run, since
   both need every bench run to pass.
