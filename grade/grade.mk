@@ -1,15 +1,17 @@
 # Wadena-BPU 1.25 GHz grade
 
-# Copy the released sources, patch the copy to release 1.1, and patch it for the grade
-# The copy's design description points at the copy and runs the bench at 800 ps, and its
-# constraints/ holds the grade's functional SDC for the synthesis script.
-# The copy takes stamps of its own, which a grade build and a release build share.
+# Stamp the copy's inputs
+# The copy takes stamps of its own, which a grade build and a release build share, so that
+# neither makes the copy again for the other.
 GRADE_SOURCE_STAMPS := $(GRADE_DIR)/source_stamps
 
 $(GRADE_SOURCE_STAMPS)/%.md5: % FORCE
 	@mkdir -p $(dir $@)
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
+# Copy the released sources, patch the copy to release 1.1, and patch it for the grade
+# The copy's design description points at the copy and runs the bench at 800 ps, and its
+# constraints/ holds the grade's functional SDC for the synthesis script.
 $(GRADE_SRC)/design.json: $(addprefix $(GRADE_SOURCE_STAMPS)/,$(addsuffix .md5,$(FREEZE_RELEASED) $(FREEZE_PATCHES) \
         $(GRADE_PATCHES) $(GRADE_SDC_FUNC)))
 	@rm -rf $(GRADE_SRC)
