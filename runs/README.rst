@@ -103,3 +103,14 @@ utilization is counted. The rows timed at 800 ps on release 1.1's layouts were n
 The ECO rows of release 1.1 route only the nets that the ECO touches, so they have no overflow figure of their
 own. The signed-off rows give sign-off's own figures: setup and hold at the worst corner and mode, on its own
 extraction. The final rows give the flow's figures from its own extraction at SS and FF.
+
+CI's duration from a clean clone, with an empty HOME and CI=true:
+
+==================  ============  ==================================================================
+Landing             Duration      Steps
+==================  ============  ==================================================================
+Release 1.0         49 minutes    23 passed, 0 failed
+Release 1.1         71 minutes    37 passed, 0 failed
+Commit 8434437      28 minutes    26 passed, 0 failed, 2 open (the grade's clock checks), beside a
+                                  release run on the same machine
+==================  ============  ==================================================================
