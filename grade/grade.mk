@@ -98,5 +98,8 @@ grade_release_files = $(GRADE_DIR)/synth/wadena_bpu.v $(foreach rev,$(GRADE_REVS
 
 ifeq ($(GRADE),)
 release_files += $(grade_release_files)
+
+# Leave the committed grade views to the grade's views check in the release 1.0 views check
+views_elsewhere += $(foreach rev,$(GRADE_REVS),$(addprefix wadena_bpu_$(rev)_1250,_ss.lib _tt.lib _ff.lib _scan_chains.txt))
 $(filter-out $(GRADE_DIR)/synth/wadena_bpu.v,$(grade_release_files)): | grade-release-files
 endif
