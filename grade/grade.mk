@@ -87,7 +87,9 @@ views-commit-grade: $(foreach rev,$(REVS),$(call view_files,$(rev)))
 	done; done
 
 # Build the large hand-off files of the grade for the release manifest
-release-files: $(release_files)
+# These are the grade build's own. Its release_files also names those of release 1.1, whose
+# rules would then run with the grade's stamps and settings and overwrite release 1.1's layouts.
+release-files: $(own_release_files)
 endif
 
 # Large hand-off files of the grade for the release manifest
@@ -98,8 +100,14 @@ grade_release_files = $(GRADE_DIR)/synth/wadena_bpu.v $(foreach rev,$(GRADE_REVS
 
 ifeq ($(GRADE),)
 release_files += $(grade_release_files)
+release: $(grade_release_files)
+
+# Have a grade build make them when make release is asked for, and only then
+# Otherwise every check that reads a grade layout would start a grade build of all of them.
+ifneq ($(filter release,$(MAKECMDGOALS)),)
+$(filter-out $(GRADE_DIR)/synth/wadena_bpu.v,$(grade_release_files)): | grade-release-files
+endif
 
 # Leave the committed grade views to the grade's views check in the release 1.0 views check
 views_elsewhere += $(foreach rev,$(GRADE_REVS),$(addprefix wadena_bpu_$(rev)_1250,_ss.lib _tt.lib _ff.lib _scan_chains.txt))
-$(filter-out $(GRADE_DIR)/synth/wadena_bpu.v,$(grade_release_files)): | grade-release-files
 endif
