@@ -30,6 +30,10 @@ SLVT share, drop and routing targets, but two items stand open in ``signoff/pend
 - The ``clk`` skew at SS is 30.6 ps (A) and 27.2 ps (B) against the specification's 25 ps, after three tree settings
   were built (run record Clock tree of the 1.25 GHz grade).
 
+A clean release run at commit 178ca73 rebuilt versions 1.0 and 1.1 equal to their release digests, built both grade
+layouts, and gave SIGNOFF PASS on the four released configurations. The two grade configurations failed there on
+the bench's run above alone, and the own checks on the grade's skew alone (run record Release 1.2).
+
 Contents
 ~~~~~~~~
 

@@ -93,8 +93,10 @@ grade, tree 10 ps x8+   A    final            +15.5     0.0       +5.3      0   
 grade, tree 10 ps x8+   B    final            +31.0     0.0       +5.2      0         0      16,549    grade_clock_tree.rst
 commit 1bd23f4, grade   A    final            +28.2     0.0       +5.1      0         0      16,587    grade_closure.rst
 commit 1bd23f4, grade   B    final            +30.0     0.0       +5.4      0         0      16,495    grade_closure.rst
-commit 1bd23f4, grade   A    signed off       +35.9      0.0       +5.1      0         0      16,587    grade_closure.rst
-commit 1bd23f4, grade   B    signed off       +34.3      0.0       +5.2      0         0      16,495    grade_closure.rst
+commit 1bd23f4, grade   A    signed off       +35.9     0.0       +5.1      0         0      16,587    grade_closure.rst
+commit 1bd23f4, grade   B    signed off       +34.3     0.0       +5.2      0         0      16,495    grade_closure.rst
+release run, grade      A    release, open    +35.9     0.0       +5.1      0         0      16,587    release_1_2.rst
+release run, grade      B    release, open    +34.3     0.0       +5.2      0         0      16,495    release_1_2.rst
 ======================  ===  ===============  ========  ========  ========  ========  =====  ========  ========================
 
 The grade's rows come from the 1.25 GHz grade at 800 ps. Its area column gives the cells, taps and macros over which
@@ -113,4 +115,6 @@ Release 1.0         49 minutes    23 passed, 0 failed
 Release 1.1         71 minutes    37 passed, 0 failed
 Commit 8434437      28 minutes    26 passed, 0 failed, 2 open (the grade's clock checks), beside a
                                   release run on the same machine
+Commit 178ca73      18 minutes    26 passed, 0 failed, 2 open (the grade's clock checks), beside the
+                                  own checks of a release run on the same machine
 ==================  ============  ==================================================================
