@@ -446,14 +446,18 @@ check-macro-hold: $(foreach rev,$(REVS),$(BUILD)/$(rev)/$(ROUTED).odb)
 
 # Hold the clk tree of each final layout to the specification's skew and insertion, and every
 # clock pin's slew to the limit, at each corner
+# A skew miss stands open while signoff/pending lists the layout's clock_skew_ row. Insertion
+# and slew fail whatever the list holds.
 CLOCK_SKEW_TARGET_PS := 25
 CLOCK_INSERTION_TARGETS_PS := SS=200,TT=150,FF=125
 CLOCK_SLEW_LIMIT_PS := 60
+clock_check_command = $(PYTHON) scripts/check_clock.py --reports $(1) --name wadena_bpu_$(2) \
+    --skew-ps $(CLOCK_SKEW_TARGET_PS) --insertion-ps $(CLOCK_INSERTION_TARGETS_PS) --slew-ps $(CLOCK_SLEW_LIMIT_PS) \
+    --pending signoff/pending --skew-row clock_skew_$(2)
 
 define clock_check
 check-clock-$(1): $(foreach corner,SS TT FF,$(BUILD)/$(1)/reports/clock_$(corner).txt)
-	$(PYTHON) scripts/check_clock.py --reports $(BUILD)/$(1)/reports --name wadena_bpu_$(1)$(NAME_SUFFIX) \
-	    --skew-ps $(CLOCK_SKEW_TARGET_PS) --insertion-ps $(CLOCK_INSERTION_TARGETS_PS) --slew-ps $(CLOCK_SLEW_LIMIT_PS)
+	$(call clock_check_command,$(BUILD)/$(1)/reports,$(1)$(NAME_SUFFIX))
 endef
 
 $(foreach rev,$(REVS),$(eval $(call clock_check,$(rev))))
@@ -508,14 +512,24 @@ signoff-runs:
 
 own-checks:
 	$(MAKE) -k release-digests freeze-release-digests grade-area \
-	    check-overflow check-pins check-slvt check-macro-hold check-routed check-results \
+	    check-overflow check-pins check-slvt check-macro-hold check-routed check-results check-clock \
 	    checks gatesim-routed timing-model views-check \
 	    freeze-own-checks freeze-checks freeze-gatesim \
 	    grade-check-overflow grade-check-pins grade-check-slvt grade-check-macro-hold grade-check-routed \
 	    grade-check-results grade-check-clock-a grade-check-clock-b grade-checks grade-gatesim grade-timing-model \
 	    grade-views-check
 
+# The run fails on any sign-off or own check that fails outside signoff/pending, and lists the
+# own checks' rows that stood open.
+SIGNOFF_LOG := build/flow/signoff.log
+
 signoff:
 	$(MAKE) synth grade-sources grade-synth
 	$(MAKE) -j2 release-layouts grade-layouts
-	$(MAKE) -k signoff-runs own-checks
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	@$(MAKE) -k signoff-runs own-checks 2>&1 | tee $(SIGNOFF_LOG); status=$${PIPESTATUS[0]}; \
+	    echo "signoff: rows of signoff/pending that stood open in the own checks:"; \
+	    grep -E '^[a-z-]+: OPEN ' $(SIGNOFF_LOG) || echo "signoff: none"; \
+	    grep -E '^SIGNOFF (PASS|FAIL)' $(SIGNOFF_LOG) || true; \
+	    if [ $$status -ne 0 ]; then echo "signoff: FAIL, a check failed outside signoff/pending"; \
+	    else echo "signoff: PASS, every check passed or stands open under its row"; fi; exit $$status

@@ -300,8 +300,16 @@ freeze-timing-model: $(foreach rev,$(FREEZE_REVS),$(call freeze_view_files,$(rev
 	    --pins $(call freeze_view_base,$(rev))_pins.csv --clock-reports $(FREEZE_DIR)/$(rev)/reports \
 	    --signoff-config signoff/wadena_bpu_$(rev)_freeze.toml &&) true
 
+# Hold each ECO layout's clk tree to the clock targets
+.PHONY: freeze-check-clock $(foreach rev,$(FREEZE_REVS),freeze-check-clock-$(rev))
+$(foreach rev,$(FREEZE_REVS),freeze-check-clock-$(rev)): freeze-check-clock-%: \
+        $(foreach corner,SS TT FF,$(FREEZE_DIR)/%/reports/clock_$(corner).txt)
+	$(call clock_check_command,$(FREEZE_DIR)/$*/reports,$*_freeze)
+
+freeze-check-clock: $(foreach rev,$(FREEZE_REVS),freeze-check-clock-$(rev))
+
 freeze-own-checks: freeze-check-pins freeze-check-slvt freeze-check-macro-hold freeze-check-routed \
-    freeze-check-results freeze-views-check freeze-timing-model
+    freeze-check-results freeze-check-clock freeze-views-check freeze-timing-model
 
 # Sign-off of each ECO layout
 .PHONY: $(foreach rev,$(FREEZE_REVS),signoff-freeze-$(rev))

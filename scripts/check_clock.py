@@ -34,7 +34,20 @@ def main():
     parser.add_argument("--insertion-ps", required=True,
                         help="clk mean insertion that each corner must stay under, as SS=200,TT=150,FF=125")
     parser.add_argument("--slew-ps", type=float, required=True, help="largest slew at a clock pin, every corner")
+    parser.add_argument("--pending", help="list of open items, whose skew row lets a skew miss stand open")
+    parser.add_argument("--skew-row", help="name of this layout's skew row in the list of open items")
     args = parser.parse_args()
+    if bool(args.pending) != bool(args.skew_row):
+        sys.exit("clock-check: FAIL --pending and --skew-row go together")
+
+    # Read the skew row from the list of open items
+    # The row covers the skew alone. Insertion and slew fail whatever the list holds.
+    skew_listed = False
+    if args.pending:
+        if not os.path.isfile(args.pending):
+            sys.exit(f"clock-check: FAIL no list of open items {args.pending}")
+        with open(args.pending) as channel:
+            skew_listed = any(line.split()[:1] == [args.skew_row] for line in channel)
 
     # Read the insertion target of each corner
     insertion_targets = {}
@@ -47,6 +60,7 @@ def main():
         sys.exit(f"clock-check: FAIL the insertion targets name {sorted(insertion_targets)}, not {CORNERS}")
 
     status = 0
+    skew_misses = []
     for corner in CORNERS:
         path = os.path.join(args.reports, f"clock_{corner}.txt")
         if not os.path.isfile(path):
@@ -60,8 +74,7 @@ def main():
 
         # Hold each corner's skew, insertion and slew
         if skew > args.skew_ps:
-            print(f"clock-check: FAIL {args.name} clk skew at {corner} {skew:.1f} ps is over {args.skew_ps:.1f} ps")
-            status = 1
+            skew_misses.append(f"{skew:.1f} ps at {corner}")
         if insertion >= insertion_targets[corner]:
             print(f"clock-check: FAIL {args.name} clk mean insertion at {corner} {insertion:.1f} ps is not under "
                   f"{insertion_targets[corner]:.1f} ps")
@@ -69,7 +82,19 @@ def main():
         if slew > args.slew_ps:
             print(f"clock-check: FAIL {args.name} clock slew at {corner} {slew:.1f} ps is over {args.slew_ps:.1f} ps")
             status = 1
-    if status == 0:
+
+    # Let a skew miss stand open only under its row, and fail a row that nothing misses
+    if skew_misses and skew_listed:
+        print(f"clock-check: OPEN {args.skew_row} {args.name} clk skew {', '.join(skew_misses)} is over "
+              f"{args.skew_ps:.1f} ps and stands open in {args.pending}")
+    elif skew_misses:
+        print(f"clock-check: FAIL {args.name} clk skew {', '.join(skew_misses)} is over {args.skew_ps:.1f} ps")
+        status = 1
+    elif skew_listed:
+        print(f"clock-check: FAIL {args.name} clk skew meets {args.skew_ps:.1f} ps at every corner, "
+              f"but {args.pending} still lists {args.skew_row}")
+        status = 1
+    if status == 0 and not skew_misses:
         print(f"clock-check: PASS {args.name}")
     return status
 

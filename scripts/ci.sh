@@ -16,13 +16,14 @@ count_step() {
     local status=$2
     local seconds=$3
     local log=build/ci/$name.log
-    if [ "$status" -eq 0 ]; then
+    # A check that passes with an item under its row of signoff/pending says OPEN
+    if [ "$status" -eq 0 ] && grep -qE '^[a-z-]+: OPEN ' "$log"; then
+        listed=$((listed + 1))
+        echo "ci: $name passed with items that stand open in signoff/pending:"
+        grep -E '^[a-z-]+: OPEN ' "$log"
+    elif [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "ci: $name passed in $seconds s"
-    elif [ -n "${OPEN_KEY:-}" ] && grep -q "^$OPEN_KEY " signoff/pending; then
-        listed=$((listed + 1))
-        echo "ci: $name failed and stands open in signoff/pending as $OPEN_KEY, last lines of $log:"
-        tail -n 5 "$log"
     else
         failed=$((failed + 1))
         failures+=("$name")
@@ -62,18 +63,17 @@ side_by_side() {
     done
 }
 
-# Function: lock, design and bench of every configuration, and coverage and mutants of the patched
-# copy at 1.175 GHz, whose RTL the grade takes unchanged
-# The grade's bench items that stand in signoff/pending leave its runs OPEN, which passes.
+# Function: lock, design and bench of every configuration, and coverage and mutants of release 1.1's
+# bench at 1.175 GHz and of the grade's bench at 1.25 GHz
 side_by_side \
     "function_a signoff run signoff/wadena_bpu_a.toml --only lock,design,bench -j 2 --out build/ci/function_a" \
     "function_b signoff run signoff/wadena_bpu_b.toml --only lock,design,bench -j 2 --out build/ci/function_b" \
     "freeze_sources make freeze-sources grade-sources"
 side_by_side \
     "function_freeze_a signoff run signoff/wadena_bpu_a_freeze.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/function_freeze_a" \
-    "function_freeze_b signoff run signoff/wadena_bpu_b_freeze.toml --only lock,design,bench -j 2 --out build/ci/function_freeze_b" \
-    "function_grade_a signoff run signoff/wadena_bpu_a_1250.toml --only lock,design,bench -j 2 --out build/ci/function_grade_a" \
-    "function_grade_b signoff run signoff/wadena_bpu_b_1250.toml --only lock,design,bench -j 2 --out build/ci/function_grade_b"
+    "function_freeze_b signoff run signoff/wadena_bpu_b_freeze.toml --only lock,design,bench -j 1 --out build/ci/function_freeze_b" \
+    "function_grade_a signoff run signoff/wadena_bpu_a_1250.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/function_grade_a" \
+    "function_grade_b signoff run signoff/wadena_bpu_b_1250.toml --only lock,design,bench -j 1 --out build/ci/function_grade_b"
 
 # The grade's netlist and its area budget over release 1.0's
 step synth make synth grade-synth
@@ -95,8 +95,8 @@ step grade_check_slvt make grade-check-slvt
 step grade_check_macro_hold make grade-check-macro-hold
 step grade_check_pins make grade-check-pins
 step grade_pins_against_release make grade-pins-check
-OPEN_KEY=clock_skew_a_1250 step grade_check_clock_a make grade-check-clock-a
-OPEN_KEY=clock_skew_b_1250 step grade_check_clock_b make grade-check-clock-b
+step grade_check_clock_a make grade-check-clock-a
+step grade_check_clock_b make grade-check-clock-b
 
 # Equivalence of the grade's final netlists, the scan shift and the four-state run
 step grade_netlists make grade-netlists
@@ -110,8 +110,8 @@ if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
 fi
 if [ "$listed" -gt 0 ]; then
-    echo "ci: $listed failing checks stand open in signoff/pending"
+    echo "ci: $listed checks passed with items that stand open in signoff/pending"
 fi
 echo "ci: $((SECONDS - started)) s in all"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $listed passed with open items"
 [ "$failed" -eq 0 ]

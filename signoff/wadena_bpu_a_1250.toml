@@ -88,6 +88,14 @@ command = "python3 scripts/check_clock.py --reports build/grade/a/reports --name
 says = "clock slew at SS 99.0 ps is over 60.0 ps"
 needs = ["build/grade/a/reports/clock_SS.txt", "build/grade/a/reports/clock_TT.txt", "build/grade/a/reports/clock_FF.txt"]
 
+# clock check as make runs it, with the skew row listed: a planted insertion over its target must fail
+[[fault]]
+name = "clock_insertion_over_target"
+build = "sed -i 's/^clk_insertion_mean_ps .*/clk_insertion_mean_ps 204.3/' build/grade/a/reports/clock_SS.txt"
+command = "make -o build/grade/a/reports/clock_SS.txt -o build/grade/a/reports/clock_TT.txt -o build/grade/a/reports/clock_FF.txt GRADE=1250 check-clock-a"
+says = "FAIL wadena_bpu_a_1250 clk mean insertion at SS 204.3 ps is not under 200.0 ps"
+needs = ["build/grade/a/reports/clock_SS.txt", "build/grade/a/reports/clock_TT.txt", "build/grade/a/reports/clock_FF.txt"]
+
 # committed hand-off views of the grade
 [[rebuilt]]
 committed = "views/wadena_bpu_a_1250_ss.lib"
