@@ -77,6 +77,7 @@ side_by_side \
 
 # The grade's netlist and its area budget over release 1.0's
 step synth make synth grade-synth
+step four_state_fails_on_bad_input make four-state-bad
 step grade_area make grade-area
 
 # The grade's flow at full size through placement, both revisions side by side, and its checks

@@ -8,6 +8,7 @@ import sys
 # Each fault removes one line from one file
 FAULTS = {
     "clear-busy-unreset": ("rtl/bpu_reset.sv", "clear_busy <= 1'b1;"),
+    "token-sequence-unloaded": ("rtl/bpu_select.sv", "held_seq <= request_seq;"),
 }
 
 
