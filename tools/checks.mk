@@ -19,14 +19,14 @@ SCAN_SEED ?= 1
 CHECK_STAGE ?= $(if $(wildcard build/a/final.odb),$(if $(wildcard build/b/final.odb),final,5_place),5_place)
 check_netlist = $(CHECKS)/netlist/$(1)/$(CHECK_STAGE).v
 
-.PHONY: checks checks-bad equiv equiv-synth equiv-bad four-state four-state-bad scan-shift scan-shift-bad
+.PHONY: checks checks-bad equiv equiv-synth equiv-bad four-state four-state-layouts four-state-bad scan-shift scan-shift-bad
 .PHONY: gatesim gatesim-bad
 .PHONY: $(foreach rev,$(CHECK_REVS),equiv-$(rev) scan-shift-$(rev))
 
 # Run the checks one after another, so that they stay within their thread count
 .NOTPARALLEL: checks checks-bad equiv scan-shift
 
-checks: equiv four-state scan-shift
+checks: equiv four-state four-state-layouts scan-shift
 checks-bad: equiv-bad four-state-bad scan-shift-bad gatesim-bad
 
 # Write a layout's netlist
@@ -69,24 +69,64 @@ equiv-bad: $(SYNTH_DIR)/wadena_bpu.v
 	    { echo "equiv-bad: the check did not find the swapped inputs"; exit 1; }
 	@echo "equiv-bad: not equivalent, as it must be"
 
-# Four-state check of the RTL and the synthesized netlist from unknown state
-four-state: $(CELL_MODELS) $(SYNTH_DIR)/wadena_bpu.v
-	@for seed in $(FOUR_STATE_SEEDS); do \
-	    $(SIMULATE) $(CHECKS)/four_state/rtl_$$seed.log 'FOUR-STATE PASS' $(CHECK_RTL) $(MACRO_MODELS) \
-	        -v $(CELL_MODELS) -nospecify tools/four_state_tb.sv --top four_state_tb --threads $(CHECK_THREADS) \
-	        --seed $$seed +seed=$$seed || exit 1; \
-	    $(SIMULATE) $(CHECKS)/four_state/synth_$$seed.log 'FOUR-STATE PASS' $(SYNTH_DIR)/wadena_bpu.v \
-	        -v $(CELL_MODELS) $(addprefix -v ,$(MACRO_MODELS)) -nospecify tools/four_state_tb.sv \
-	        --top four_state_tb --threads $(CHECK_THREADS) --seed $$seed +seed=$$seed || exit 1; \
+# Four-state runs of one design, one for each seed
+# $(1) log name, $(2) design files and models, $(3) seeds, $(4) more plusargs
+four_state_runs = for seed in $(3); do \
+	    $(SIMULATE) $(CHECKS)/four_state/$(1)_$$seed.log 'FOUR-STATE PASS' $(2) -v $(CELL_MODELS) -nospecify \
+	        tools/four_state_tb.sv --top four_state_tb --threads $(CHECK_THREADS) --seed $$seed +seed=$$seed $(4) \
+	        || exit 1; \
 	done
+FOUR_STATE_NETLIST_MODELS := $(addprefix -v ,$(MACRO_MODELS))
 
-# Show that the four-state check fails on RTL whose clear flag has no reset
-four-state-bad: $(CELL_MODELS)
+# Layout netlists run on every seed too, because a run takes about a second
+FOUR_STATE_LAYOUT_SEEDS ?= $(FOUR_STATE_SEEDS)
+
+.NOTPARALLEL: four-state-layouts four-state-bad
+
+# Four-state check of the RTL and the synthesized netlist from unknown state
+# Keep the layout netlists out of this target. The sign-off fault of the clear row runs it in a copy of
+# the project, which holds a large built file only where sign-off reads it or the fault names it. That
+# fault names the synthesized netlist and the cell models alone, so the layout netlists, and perhaps
+# the layouts, would be made again there.
+four-state: $(CELL_MODELS) $(SYNTH_DIR)/wadena_bpu.v
+	@$(call four_state_runs,rtl,$(CHECK_RTL) $(MACRO_MODELS),$(FOUR_STATE_SEEDS))
+	@$(call four_state_runs,synth,$(SYNTH_DIR)/wadena_bpu.v $(FOUR_STATE_NETLIST_MODELS),$(FOUR_STATE_SEEDS))
+
+# Four-state check of both layout netlists from unknown state
+four-state-layouts: $(CELL_MODELS) $(foreach rev,$(CHECK_REVS),$(call check_netlist,$(rev)))
+	@$(foreach rev,$(CHECK_REVS),$(call four_state_runs,$(rev)_$(CHECK_STAGE),$(call check_netlist,$(rev)) \
+	    $(FOUR_STATE_NETLIST_MODELS),$(FOUR_STATE_LAYOUT_SEEDS));)
+
+# Show that the four-state check fails on its bad inputs
+# Two RTL copies each lose one line: the reset of the clear flag, which leaves the control outputs
+# unknown, and the load of the token's sequence number, which leaves the response unknown. The
+# start that releases rst_n before the port reset has acted must fail on the RTL by its REQUESTS
+# count and on the synthesized netlist by its unknown REQUESTS read.
+four-state-bad: $(CELL_MODELS) $(SYNTH_DIR)/wadena_bpu.v
 	$(PYTHON) tests/cases/bad_rtl.py $(CHECKS)/bad/clear_busy_unreset --fault clear-busy-unreset
 	@$(SIMULATE) $(CHECKS)/bad/clear_busy_unreset/four_state.log 'FOUR-STATE FAIL' \
 	    -f $(CHECKS)/bad/clear_busy_unreset/rtl.f $(MACRO_MODELS) -v $(CELL_MODELS) -nospecify \
 	    tools/four_state_tb.sv --top four_state_tb --threads $(CHECK_THREADS) --seed 1 +seed=1
 	@echo "four-state-bad: unknown control outputs found, as they must be"
+	$(PYTHON) tests/cases/bad_rtl.py $(CHECKS)/bad/token_sequence_unloaded --fault token-sequence-unloaded
+	@$(SIMULATE) $(CHECKS)/bad/token_sequence_unloaded/four_state.log 'FOUR-STATE FAIL' \
+	    -f $(CHECKS)/bad/token_sequence_unloaded/rtl.f $(MACRO_MODELS) -v $(CELL_MODELS) -nospecify \
+	    tools/four_state_tb.sv --top four_state_tb --threads $(CHECK_THREADS) --seed 1 +seed=1
+	@grep -q 'unknown bits in response' $(CHECKS)/bad/token_sequence_unloaded/four_state.log || \
+	    { echo "four-state-bad: the unloaded token field was not found"; exit 1; }
+	@echo "four-state-bad: unknown response bits found, as they must be"
+	@$(SIMULATE) $(CHECKS)/bad/out_of_order/rtl.log 'FOUR-STATE FAIL' $(CHECK_RTL) $(MACRO_MODELS) \
+	    -v $(CELL_MODELS) -nospecify tools/four_state_tb.sv --top four_state_tb --threads $(CHECK_THREADS) \
+	    --seed 1 +seed=1 +out_of_order_start
+	@grep -q 'REQUESTS reads 0x' $(CHECKS)/bad/out_of_order/rtl.log || \
+	    { echo "four-state-bad: the RTL's out-of-order start did not miscount REQUESTS"; exit 1; }
+	@echo "four-state-bad: the RTL miscounts REQUESTS after the out-of-order start, as it must"
+	@$(SIMULATE) $(CHECKS)/bad/out_of_order/synth.log 'FOUR-STATE FAIL' $(SYNTH_DIR)/wadena_bpu.v \
+	    $(FOUR_STATE_NETLIST_MODELS) -v $(CELL_MODELS) -nospecify tools/four_state_tb.sv --top four_state_tb \
+	    --threads $(CHECK_THREADS) --seed 1 +seed=1 +out_of_order_start
+	@grep -q 'unknown bits in the data of the access to 0x08' $(CHECKS)/bad/out_of_order/synth.log || \
+	    { echo "four-state-bad: the netlist's out-of-order start did not read REQUESTS as unknown"; exit 1; }
+	@echo "four-state-bad: the netlist reads REQUESTS as unknown after the out-of-order start, as it must"
 
 # Trace the chains of a netlist and shift through them
 # $(1) name, $(2) netlist

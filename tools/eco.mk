@@ -59,13 +59,12 @@ freeze-equiv: $(foreach rev,$(FREEZE_REVS),freeze-equiv-$(rev))
 freeze-scan-shift: $(foreach rev,$(FREEZE_REVS),scan-shift-freeze_$(rev))
 freeze-gatesim: $(foreach rev,$(FREEZE_REVS),freeze-gatesim-$(rev))
 
-# Four-state check of the patched RTL and its netlist from unknown state
-freeze-four-state: $(CELL_MODELS) $(FREEZE_SYNTH_DIR)/wadena_bpu.v
-	@for seed in $(FOUR_STATE_SEEDS); do \
-	    $(SIMULATE) $(CHECKS)/four_state/freeze_rtl_$$seed.log 'FOUR-STATE PASS' $(FREEZE_RTL) $(MACRO_MODELS) \
-	        -v $(CELL_MODELS) -nospecify tools/four_state_tb.sv --top four_state_tb --threads $(CHECK_THREADS) \
-	        --seed $$seed +seed=$$seed || exit 1; \
-	    $(SIMULATE) $(CHECKS)/four_state/freeze_synth_$$seed.log 'FOUR-STATE PASS' $(FREEZE_SYNTH_DIR)/wadena_bpu.v \
-	        -v $(CELL_MODELS) $(addprefix -v ,$(MACRO_MODELS)) -nospecify tools/four_state_tb.sv \
-	        --top four_state_tb --threads $(CHECK_THREADS) --seed $$seed +seed=$$seed || exit 1; \
-	done
+# Four-state check of the patched RTL, its netlist and both ECO netlists from unknown state
+.NOTPARALLEL: freeze-four-state
+
+freeze-four-state: $(CELL_MODELS) $(FREEZE_SYNTH_DIR)/wadena_bpu.v \
+    $(foreach rev,$(FREEZE_REVS),$(CHECKS)/netlist/freeze/$(rev)/final.v)
+	@$(call four_state_runs,freeze_rtl,$(FREEZE_RTL) $(MACRO_MODELS),$(FOUR_STATE_SEEDS))
+	@$(call four_state_runs,freeze_synth,$(FREEZE_SYNTH_DIR)/wadena_bpu.v $(FOUR_STATE_NETLIST_MODELS),$(FOUR_STATE_SEEDS))
+	@$(foreach rev,$(FREEZE_REVS),$(call four_state_runs,freeze_$(rev)_final,$(CHECKS)/netlist/freeze/$(rev)/final.v \
+	    $(FOUR_STATE_NETLIST_MODELS),$(FOUR_STATE_LAYOUT_SEEDS));)

@@ -64,13 +64,17 @@ grade-equiv: $(foreach rev,$(GRADE_REVS),grade-equiv-$(rev))
 grade-scan-shift: $(foreach rev,$(GRADE_REVS),scan-shift-grade_$(rev))
 grade-gatesim: $(foreach rev,$(GRADE_REVS),grade-gatesim-$(rev))
 
-# Four-state check of the patched RTL and the grade's netlist from unknown state
-grade-four-state: $(CELL_MODELS) $(GRADE_SYNTH_DIR)/wadena_bpu.v
-	@for seed in $(FOUR_STATE_SEEDS); do \
-	    $(SIMULATE) $(CHECKS)/four_state/grade_rtl_$$seed.log 'FOUR-STATE PASS' $(GRADE_RTL) $(MACRO_MODELS) \
-	        -v $(CELL_MODELS) -nospecify tools/four_state_tb.sv --top four_state_tb --threads $(CHECK_THREADS) \
-	        --seed $$seed +seed=$$seed || exit 1; \
-	    $(SIMULATE) $(CHECKS)/four_state/grade_synth_$$seed.log 'FOUR-STATE PASS' $(GRADE_SYNTH_DIR)/wadena_bpu.v \
-	        -v $(CELL_MODELS) $(addprefix -v ,$(MACRO_MODELS)) -nospecify tools/four_state_tb.sv \
-	        --top four_state_tb --threads $(CHECK_THREADS) --seed $$seed +seed=$$seed || exit 1; \
-	done
+# Four-state check of the patched RTL, the grade's netlist and both grade layout netlists from unknown state
+# The runs take the grade's core clock from its design description.
+grade_core_period_ps = $(shell $(PYTHON) -c 'import json; print(next(round(clock["period_ns"] * 1000) for clock in json.load(open("$(GRADE_DESIGN)"))["clocks"] if clock["port"] == "clk"))' 2>/dev/null)
+
+.NOTPARALLEL: grade-four-state
+
+grade-four-state: $(CELL_MODELS) $(GRADE_SYNTH_DIR)/wadena_bpu.v \
+    $(foreach rev,$(GRADE_REVS),$(CHECKS)/netlist/grade/$(rev)/final.v)
+	@test -n "$(grade_core_period_ps)" || { echo "grade-four-state: no clk period in $(GRADE_DESIGN)"; exit 1; }
+	@$(call four_state_runs,grade_rtl,$(GRADE_RTL) $(MACRO_MODELS),$(FOUR_STATE_SEEDS),+core_period_ps=$(grade_core_period_ps))
+	@$(call four_state_runs,grade_synth,$(GRADE_SYNTH_DIR)/wadena_bpu.v $(FOUR_STATE_NETLIST_MODELS),$(FOUR_STATE_SEEDS),\
+	    +core_period_ps=$(grade_core_period_ps))
+	@$(foreach rev,$(GRADE_REVS),$(call four_state_runs,grade_$(rev)_final,$(CHECKS)/netlist/grade/$(rev)/final.v \
+	    $(FOUR_STATE_NETLIST_MODELS),$(FOUR_STATE_LAYOUT_SEEDS),+core_period_ps=$(grade_core_period_ps));)
