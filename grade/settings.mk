@@ -4,7 +4,7 @@
 # prefix. The stage settings below are set only in a grade build (make GRADE=1250).
 GRADE_DIR := build/grade
 GRADE_SRC := $(GRADE_DIR)/src
-GRADE_PATCHES := eco/grade/design.patch
+GRADE_PATCHES := eco/grade/design.patch eco/grade/tb.patch
 GRADE_SDC_FUNC := grade/wadena_bpu_1250_func.sdc
 GRADE_SDC_SHIFT := grade/wadena_bpu_1250_shift.sdc
 GRADE_REVS := a b
