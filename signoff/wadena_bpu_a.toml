@@ -97,6 +97,14 @@ command = "make -o build/synth/wadena_bpu.v CHECK_THREADS=1 four-state"
 says = "req_ready x upd_ready x"
 needs = ["build/synth/wadena_bpu.v", "build/checks/cells/asap7_cells.v"]
 
+# clock check with the skew row listed: a planted insertion over its target must still fail
+[[fault]]
+name = "clock_insertion_over_target"
+build = "sed -i 's/^clk_insertion_mean_ps .*/clk_insertion_mean_ps 204.3/' build/a/reports/clock_SS.txt"
+command = "make -o build/a/reports/clock_SS.txt -o build/a/reports/clock_TT.txt -o build/a/reports/clock_FF.txt check-clock-a"
+says = "FAIL wadena_bpu_a clk mean insertion at SS 204.3 ps is not under 200.0 ps"
+needs = ["build/a/reports/clock_SS.txt", "build/a/reports/clock_TT.txt", "build/a/reports/clock_FF.txt"]
+
 # committed hand-off views
 [[rebuilt]]
 committed = "views/wadena_bpu_a.lef"

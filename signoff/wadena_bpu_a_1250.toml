@@ -88,7 +88,7 @@ command = "python3 scripts/check_clock.py --reports build/grade/a/reports --name
 says = "clock slew at SS 99.0 ps is over 60.0 ps"
 needs = ["build/grade/a/reports/clock_SS.txt", "build/grade/a/reports/clock_TT.txt", "build/grade/a/reports/clock_FF.txt"]
 
-# clock check as make runs it, with the skew row listed: a planted insertion over its target must fail
+# clock check as make runs it: a planted insertion over its target must fail
 [[fault]]
 name = "clock_insertion_over_target"
 build = "sed -i 's/^clk_insertion_mean_ps .*/clk_insertion_mean_ps 204.3/' build/grade/a/reports/clock_SS.txt"
