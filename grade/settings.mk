@@ -35,6 +35,22 @@ STAMPS := $(GRADE_DIR)/stamps
 NAME_SUFFIX := _1250
 export FLOOR_CELL_AREA := $(GRADE_OUTLINE_CELL_AREA)
 
+# Clock skew
+# A stage between the tree and routing brings the clk registers into a window about their
+# median arrival at SS, on the placed estimate. The window is 15 ps, not the target's 25 ps,
+# because the routed wires move single leaves by up to 7 ps against that estimate.
+GRADE_ROUTE_INPUT := 6_skew
+export GRADE_SKEW_EARLY_PS := 8
+export GRADE_SKEW_LATE_PS := 7
+export GRADE_SKEW_PASSES := 2
+export GRADE_SKEW_LEAF_SIZES := $(CTS_BUFFERS)
+export GRADE_SKEW_DELAY_CELLS := BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
+    BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+# Slew at the delayed registers' clock pins, 15 ps under the limit
+# With 50 ps here, revision A's routed layout reached 53.2 ps of register clock slew.
+export GRADE_SKEW_SLEW_PS := 45
+SETTINGS_clock_skew := $(filter GRADE_SKEW_%,$(.VARIABLES))
+
 # Routing
 # Revision B's first run kept one M3 overflow in the halo below the south-east corner of table 10's
 # high macro (x = 164.3 um, y = 51.3 um), where 21 nets climb from the row gap to the tile channel
