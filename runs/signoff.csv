@@ -22,19 +22,19 @@ wadena_bpu_a_1250,bench_cycles,4000
 wadena_bpu_a_1250,bench_updates_per_cycle,1
 wadena_bpu_a_1250,bench_workload_end_ns,3680.8
 wadena_bpu_a_1250,bench_workload_start_ns,480.8
-wadena_bpu_a_1250,cell_area_um2,6495.84
+wadena_bpu_a_1250,cell_area_um2,6486.89
 wadena_bpu_a_1250,core_area_um2,30149.3
 wadena_bpu_a_1250,die_area_um2,31706
 wadena_bpu_a_1250,excepted_endpoints,1100
 wadena_bpu_a_1250,exceptions,18
-wadena_bpu_a_1250,hold_slack_ns,0.005125
+wadena_bpu_a_1250,hold_slack_ns,0.003927
 wadena_bpu_a_1250,max_delays_ns,0.8
 wadena_bpu_a_1250,period_ns,0.8
-wadena_bpu_a_1250,power_mw,259.313
-wadena_bpu_a_1250,setup_slack_ns,0.03588
+wadena_bpu_a_1250,power_mw,259.3
+wadena_bpu_a_1250,setup_slack_ns,0.019512
 wadena_bpu_a_1250,synth_cells,39437
 wadena_bpu_a_1250,timed_endpoints,32568
-wadena_bpu_a_1250,wire_length_um,530664
+wadena_bpu_a_1250,wire_length_um,529700
 wadena_bpu_a_freeze,bench_blocks_per_cycle,1
 wadena_bpu_a_freeze,bench_cycles,4000
 wadena_bpu_a_freeze,bench_updates_per_cycle,1
@@ -76,19 +76,19 @@ wadena_bpu_b_1250,bench_cycles,4000
 wadena_bpu_b_1250,bench_updates_per_cycle,1
 wadena_bpu_b_1250,bench_workload_end_ns,3680.8
 wadena_bpu_b_1250,bench_workload_start_ns,480.8
-wadena_bpu_b_1250,cell_area_um2,6431.27
+wadena_bpu_b_1250,cell_area_um2,6456.08
 wadena_bpu_b_1250,core_area_um2,27891.2
 wadena_bpu_b_1250,die_area_um2,29380.7
 wadena_bpu_b_1250,excepted_endpoints,1100
 wadena_bpu_b_1250,exceptions,18
-wadena_bpu_b_1250,hold_slack_ns,0.005192
+wadena_bpu_b_1250,hold_slack_ns,0.004631
 wadena_bpu_b_1250,max_delays_ns,0.8
 wadena_bpu_b_1250,period_ns,0.8
-wadena_bpu_b_1250,power_mw,259.314
-wadena_bpu_b_1250,setup_slack_ns,0.034267
+wadena_bpu_b_1250,power_mw,259.401
+wadena_bpu_b_1250,setup_slack_ns,0.033927
 wadena_bpu_b_1250,synth_cells,39437
 wadena_bpu_b_1250,timed_endpoints,32568
-wadena_bpu_b_1250,wire_length_um,534860
+wadena_bpu_b_1250,wire_length_um,535045
 wadena_bpu_b_freeze,bench_blocks_per_cycle,1
 wadena_bpu_b_freeze,bench_cycles,4000
 wadena_bpu_b_freeze,bench_updates_per_cycle,1
