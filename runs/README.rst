@@ -97,6 +97,12 @@ commit 1bd23f4, grade   A    signed off       +35.9     0.0       +5.1      0   
 commit 1bd23f4, grade   B    signed off       +34.3     0.0       +5.2      0         0      16,495    grade_closure.rst
 release run, grade      A    release, open    +35.9     0.0       +5.1      0         0      16,587    release_1_2.rst
 release run, grade      B    release, open    +34.3     0.0       +5.2      0         0      16,495    release_1_2.rst
+grade, skew stage       A    final            +10.4     0.0       +5.1      0         0      16,578    grade_clock_tree.rst
+grade, skew stage       B    final            +34.6     0.0       +5.2      0         0      16,520    grade_clock_tree.rst
+commit c4e6227, grade   A    signed off       +19.5     0.0       +3.9      0         0      16,578    grade_clock_tree.rst
+commit c4e6227, grade   B    signed off       +33.9     0.0       +4.6      0         0      16,520    grade_clock_tree.rst
+release run, grade      A    released         +19.5     0.0       +3.9      0         0      16,578    release_1_2.rst
+release run, grade      B    released         +33.9     0.0       +4.6      0         0      16,520    release_1_2.rst
 ======================  ===  ===============  ========  ========  ========  ========  =====  ========  ========================
 
 The grade's rows come from the 1.25 GHz grade at 800 ps. Its area column gives the cells, taps and macros over which
@@ -117,4 +123,6 @@ Commit 8434437      28 minutes    26 passed, 0 failed, 2 open (the grade's clock
                                   release run on the same machine
 Commit 178ca73      18 minutes    26 passed, 0 failed, 2 open (the grade's clock checks), beside the
                                   own checks of a release run on the same machine
+Release 1.2         18 minutes    29 passed, 0 failed, 0 open, at commit ec332e6, beside the own checks of
+                                  its release run on the same machine
 ==================  ============  ==================================================================

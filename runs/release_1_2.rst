@@ -1,17 +1,17 @@
 Release 1.2
 ===========
 
-Release 1.2 is the 1.25 GHz speed grade of both revisions, with release 1.1's function. It is not released: the
-released bench fails one of its runs at 800 ps, and the ``clk`` skew misses its target (``signoff/pending``). This
-record gives the clean release runs, which rebuilt every layout of releases 1.0, 1.1 and 1.2 from an empty folder
-and ran the sign-off of all six configurations and the own checks.
+Release 1.2 is the 1.25 GHz speed grade of both revisions, with release 1.1's function. It is released at commit
+ec332e6. This record gives the clean release runs, which rebuilt every layout of releases 1.0, 1.1 and 1.2 from an
+empty folder and ran the sign-off of all six configurations and the own checks. Runs 1 to 3 were made before the
+grade's bench patch and skew stage, and run 4 is the release.
 
 Release runs
 ------------
 
-Each run started from a fresh clone, with an empty build folder, ran ``make signoff SIGNOFF_FLAGS=--release`` from
-start to end at one commit, and had the machine to itself. The first two found a defect each in the project's own
-rules; each defect was corrected and the run made again at the corrected commit.
+Each run started from a fresh clone, with an empty build folder, and ran ``make signoff SIGNOFF_FLAGS=--release``
+from start to end at one commit. Runs 1 to 3 had the machine to itself. The first two found a defect each in the
+project's own rules; each defect was corrected and the run made again at the corrected commit.
 
 =======  ==========  ==========  ==============================================================================
 Run      Commit      Duration    Outcome
@@ -25,14 +25,99 @@ Run      Commit      Duration    Outcome
                                  grade's stamps and settings, wrote other release 1.1 layouts over the released
                                  ones (revision B's final DEF 88,157,755 bytes against 88,158,060). Commit 178ca73
                                  keeps a grade build to its own files.
-3        178ca73     110 min     The run that the rest of this record gives.
+3        178ca73     110 min     Every check passed but the grade's bench, coverage, mutant and gate-level
+                                 checks, on the released bench's random run of seed 2, and the grade's clock
+                                 checks, on the skew. Section Run 3 gives it.
+4        ec332e6     97 min      The release. Section The release run gives it.
 =======  ==========  ==========  ==============================================================================
 
 Runs 1 and 2 gave the same sign-off verdicts as run 3, and the same own-check results apart from the two defects.
-Run 2's grade files have the digests of run 3's below.
 
-The run at 178ca73
-------------------
+The release run
+---------------
+
+Run 4 started at 08:50 and ended at 10:27 (UTC, 27 December 2026), at commit ec332e6, and ``make signoff`` ended
+with exit status 0. It did not have the machine to itself: the own checks of the working build, at most 4 threads,
+ran beside its first hour, and CI's test clone beside its own checks. The machine's memory in use, sampled every
+10 s, peaked at 39.2 GB of 48 at 09:21, while the grade's two sign-off runs went side by side with those own checks.
+Both figures are therefore upper bounds for the run alone.
+
+- ``make release-digests`` and ``make freeze-release-digests`` found the final DEF and GDS of both revisions of
+  releases 1.0 and 1.1 equal to the digests of their run records (4 of 4 each).
+- Both grade layouts came out byte for byte equal to those of the working build at commit c4e6227, from which the
+  grade's committed views and the sign-off figures of ``runs/signoff.csv`` were taken. The grade's views check found
+  the abstracts and pin lists equal to release 1.0's and the committed timing models and scan chains current, and
+  sign-off's record check found 20 of 20 figures within 2% of ``runs/signoff.csv`` on every configuration.
+- ``signoff run --release`` on the six configurations:
+
+  ==========================  =======  ============  =========  ========
+  Configuration               Verdict  Checks        Setup      Hold
+  ==========================  =======  ============  =========  ========
+  ``wadena_bpu_a``            PASS     31 passed     +36.1 ps   +3.1 ps
+  ``wadena_bpu_b``            PASS     31 passed     +34.6 ps   +4.9 ps
+  ``wadena_bpu_a_freeze``     PASS     32 passed     +36.1 ps   +3.0 ps
+  ``wadena_bpu_b_freeze``     PASS     32 passed     +34.6 ps   +4.9 ps
+  ``wadena_bpu_a_1250``       PASS     31 passed     +19.5 ps   +3.9 ps
+  ``wadena_bpu_b_1250``       PASS     31 passed     +33.9 ps   +4.6 ps
+  ==========================  =======  ============  =========  ========
+
+  Setup is at 851 ps for releases 1.0 and 1.1 and at 800 ps for the grade, each at the worst corner and mode. No
+  configuration lists a sign-off item in ``signoff/pending``.
+- Every own check passed. The clock check of the four layouts of releases 1.0 and 1.1 passed with their skew open
+  under its rows, and that of both grade layouts passed outright. The end of the run's log::
+
+      signoff: rows of signoff/pending that stood open in the own checks:
+      clock-check: OPEN clock_skew_a wadena_bpu_a clk skew 34.9 ps at SS, 26.6 ps at TT is over 25.0 ps and stands
+          open in signoff/pending
+      clock-check: OPEN clock_skew_b wadena_bpu_b clk skew 29.0 ps at SS is over 25.0 ps and stands open in
+          signoff/pending
+      clock-check: OPEN clock_skew_a_freeze wadena_bpu_a_freeze clk skew 35.0 ps at SS, 26.6 ps at TT is over 25.0 ps
+          and stands open in signoff/pending
+      clock-check: OPEN clock_skew_b_freeze wadena_bpu_b_freeze clk skew 29.0 ps at SS is over 25.0 ps and stands
+          open in signoff/pending
+      signoff: PASS, every check passed or stands open under its row
+
+- The own checks of the grade: area budget, no overflow before detailed routing, floorplan and pins, SLVT share
+  (9.50% and 19.83%), no hold cell on a macro input, routed checks of both modes, results against the pending list,
+  skew 22.9 ps (A) and 19.5 ps (B) at SS with every insertion and slew target met, equivalence of both final
+  netlists with the patched RTL, the four-state runs in the specified power-up order on the RTL and on the
+  synthesized and final netlists (36 runs over the three releases, all passing), the scan shift through all 16
+  chains, the bench's short runs on both final netlists (12 of 12 each), the timing models against the port budgets
+  (831 arcs each, no failure), and the views check. Release 1.0's views check found 29 of 29 files current.
+
+``make release`` in the run's clone, at the same commit, wrote ``build/release/MANIFEST.txt`` with 51 files. The
+release 1.0 and 1.1 files have the digests of their run records. Those of release 1.2:
+
+===========  ================================================================  ==================================================
+Bytes        SHA-256                                                           File
+===========  ================================================================  ==================================================
+5,534,036    18e0dcd6b1ec2d13448e4d322a40a73154c4166a72cb91e25f0a08c1c226aa82  ``build/grade/synth/wadena_bpu.v``
+95,405,482   a3ad1fc380ac3690f8395333b9e72194849c3a6d7359d3feb4ea4eec8fcdf692  ``build/grade/a/final.def``
+175,650,308  50914b46e49853ebceddd778ce26f462e1cdbc1ca9290cf7d82866025655cff3  ``build/grade/a/final.odb``
+106,922,074  b82ad8717fa329939d5dce2bb384c1418ddb7ea4c6294c6e267bd05815bf61c7  ``build/grade/a/views/wadena_bpu_a_1250.gds``
+84,083,282   ef5b4d553392de4340bf1cdc094d5557feacb5929da3f7195231b0cdf4ad13c2  ``build/grade/a/views/wadena_bpu_a_1250.spef``
+17,277,353   cdc930c761d09f7a07bc0198466e00d7f790438e60dd0c5d13dafc6e1102166b  ``build/grade/a/views/wadena_bpu_a_1250.v``
+25,426,415   d7cc4749e3d192c36a94e3fe565d28f675e3c4c942cbfd9e9f6fb9d9e63efe7b  ``build/grade/a/views/wadena_bpu_a_1250_power.v``
+311,659      02211c186304b1f6362f5c6b40b8496389e364d3e41c67af21d502503ba3ad5e  ``build/grade/a/views/wadena_bpu_a_1250_func.sdc``
+312,426      11c5f74938cb1d60eadd59e46f5d987f55eb5ac7379b582cdb52d4addf9be5f6  ``build/grade/a/views/wadena_bpu_a_1250_shift.sdc``
+88,190,151   b25d1b529256d64ec47453937360675904e3e91cefacb4f853e1bdc4478ed303  ``build/grade/b/final.def``
+158,178,965  9955a98448415a395acef68a2a3cd89d64c0c4dbc60246b6b2d5db06b11be3a4  ``build/grade/b/final.odb``
+100,333,508  a3cea29dde9a442d35bd617bb16a8d56c73f50ecaa6a55dc6b263c439ee5d6e5  ``build/grade/b/views/wadena_bpu_b_1250.gds``
+84,998,867   a3fef31e06ba085623dfe7fcb2083d367a1ebef546f8d7816cf508c392113ab6  ``build/grade/b/views/wadena_bpu_b_1250.spef``
+14,528,697   188a3d68f7e4eb3b8ca2f0fdeb46e2855c699388fe32c8de788bef7c5e36d2f5  ``build/grade/b/views/wadena_bpu_b_1250.v``
+20,981,091   ece593edd4077b6b968b58937cf53a1a6ac2e8b58f4f0206f5d200867644ac53  ``build/grade/b/views/wadena_bpu_b_1250_power.v``
+298,247      608b1d51b143702e5aee44eec5226a18694dcb1403179c23665660b0b678b686  ``build/grade/b/views/wadena_bpu_b_1250_func.sdc``
+299,014      c3716b08f5f37950a360f2ec7cf80b97ff84c3bfa8c7a254acd6e4748073e8c5  ``build/grade/b/views/wadena_bpu_b_1250_shift.sdc``
+===========  ================================================================  ==================================================
+
+A clean clone of commit ec332e6 ran ``.ci/run`` with an empty HOME and CI=true beside the run's own checks, in 1,048
+s: 29 passed, 0 failed, and none stood open.
+
+Run 3
+-----
+
+Run 3 was made before the grade's bench patch and skew stage. Its grade layouts and files are those of release 1.2
+before the skew stage, and none of them is released.
 
 It started at 03:48 and ended at 05:38 (UTC, 27 December 2026). Release 1.0 and its ECO were built beside the
 grade, and both grade revisions side by side, so that all layouts were done 13 minutes in. The six sign-off
@@ -94,40 +179,17 @@ sign-off runs went side by side.
 
 ``make signoff`` therefore ended with exit status 2, on the grade's clock checks and sign-off runs alone.
 
-``make release`` in the run's clone, at the same commit, wrote ``build/release/MANIFEST.txt`` with 51 files. The
-release 1.0 and 1.1 files have the digests of their run records. Those of release 1.2:
-
-===========  ================================================================  ==================================================
-Bytes        SHA-256                                                           File
-===========  ================================================================  ==================================================
-5,534,036    18e0dcd6b1ec2d13448e4d322a40a73154c4166a72cb91e25f0a08c1c226aa82  ``build/grade/synth/wadena_bpu.v``
-95,479,999   361563f829501abd553c8ae6d0e7be1e91202153c7ba61bd9437c6e736b734e1  ``build/grade/a/final.def``
-175,959,650  c6c270dd1ec5e9602fb8138a52bc9b575307b92ae1fb6dfb397aee4324be425e  ``build/grade/a/final.odb``
-106,889,162  b93668718dd0ce8bf0117ea122e129175cb8cc55a45ceaf1e3ba237e4f388efb  ``build/grade/a/views/wadena_bpu_a_1250.gds``
-83,960,147   039582e87052eb25f7f4f00bc3217feafdde577bd58944181d719bea17fa0f60  ``build/grade/a/views/wadena_bpu_a_1250.spef``
-17,306,056   8447b0cf23c6931bccbafc04adfebc328c7273f616c3a0cd23b069b7b4924f00  ``build/grade/a/views/wadena_bpu_a_1250.v``
-25,461,730   b993400c0fe1b3edcf47a8bae78e47dccc9edc640ebd9a0a8c368d31f929408a  ``build/grade/a/views/wadena_bpu_a_1250_power.v``
-297,925      2444723f8839e11e9c5e51f727b4f6eea9f82cd068219fdc8bfd99bc00448a03  ``build/grade/a/views/wadena_bpu_a_1250_func.sdc``
-298,692      bdcfef2c351823ee34df7bf8f3513ac6ce52f70ec8d17f21f710266c856b6090  ``build/grade/a/views/wadena_bpu_a_1250_shift.sdc``
-88,186,641   68bf8aa34dc0485d7a0efe699097c3fb971b970e56201afad41c113275d00858  ``build/grade/b/final.def``
-158,201,099  c7747667b90480f554129916f25b9bb7e05ca556a13568d58c3fad58454a3d30  ``build/grade/b/final.odb``
-100,298,458  e1a70149684838a0647dcad0f8e2c868716f625c91ca45f5db235d7f129f40a5  ``build/grade/b/views/wadena_bpu_b_1250.gds``
-85,230,247   70dd1111b5eed1902ae42060d18a9363ce8f8970b3d73ad764df6bfcad80e30a  ``build/grade/b/views/wadena_bpu_b_1250.spef``
-14,546,515   437ba5bdd177ec70a6e284e688e0292cfdaa0270c38daff2c3c61aad544a30b2  ``build/grade/b/views/wadena_bpu_b_1250.v``
-21,012,331   6f37a309fd5d2c48ddb9c0825a94cb3c42d02a652ceff64605a92853fe8465fa  ``build/grade/b/views/wadena_bpu_b_1250_power.v``
-304,351      009d1cf65225a975de6dd7c45c289ef6301d6dafaa7b679d8ccdbc7d48f80b1d  ``build/grade/b/views/wadena_bpu_b_1250_func.sdc``
-305,118      c64516597bcf7783780acab36eb2b2a3c21901a7dff4b280c9f2be8c592de3c1  ``build/grade/b/views/wadena_bpu_b_1250_shift.sdc``
-===========  ================================================================  ==================================================
+Run 3's grade files are not released, and their digests are left out here, so that each file of release 1.2 has
+one digest in this record.
 
 What failed or was not checked
 ------------------------------
 
-- The grade's bench, coverage, mutant and gate-level checks fail on the random run of seed 2 of the released bench
-  (run record Closure of the 1.25 GHz grade). The bench stays as it is while the grade is closed, so no grade
-  configuration can pass sign-off until it changes.
-- The ``clk`` skew of both grade revisions misses 25 ps (run record Clock tree of the 1.25 GHz grade).
-- The four-state check's netlist runs read the ``REQUESTS`` counter as unknown, because the check releases the core
-  reset before the port reset has been low for 4 ``reg_clk`` cycles, against the specification's power-up order
-  (``tools/README.rst``, Four-state check). It does not fail on that, and it does not run the specified order.
+- The skew of releases 1.0 and 1.1 misses 25 ps, as it has since release 1.0, and stands open under its rows of
+  ``signoff/pending``.
+- Release 1.1's bench, which stays locked, reaches its freeze goal in the random runs by chance (run record Testbench
+  of the 1.25 GHz grade).
+- Run 4 did not have the machine to itself: the own checks of the working build ran beside its first hour, and CI's test clone
+  beside its own checks, so its duration and memory figures are upper bounds.
 - Not run: a gate-level run of the grade's netlists with delays, and any measurement on silicon. Every timing,
   drop and power figure rests on the macros' typical-only views and Liberty power, so those figures are estimates.
