@@ -508,3 +508,110 @@ ran no flow.
      - The area check stood in ``tools/`` though it names no tool, and no fault covered the clock check.
      - The area check moved to ``grade/grade.mk``, and a fault plants a clock slew over the limit.
      - Sign-off's faults check on both grade configurations.
+
+Review of release 1.2
+---------------------
+
+The grade was read at commit ad7cfb6 without running a flow: the README, the run records of the grade's trial,
+closure, clock tree and release runs, ``signoff/pending``, the grade's constraints, configurations and make rules,
+the own-checks target, the four-state check, and release 1.1's bench patch with its random test. A second reading
+of the plan to complete the release found findings 47 to 51.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 28 26
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 43
+     - high
+     - Release 1.1's bench reached its freeze goal in the random runs by chance. At 800 ps the random run of seed 2
+       saw no edge at which the freeze drops a counted event (1,226 at 851 ps), and at gate level it failed from
+       random starts 2 and 3, so the bench, coverage, mutant and gate-level checks failed on both grade
+       configurations while every compare passed.
+     - The grade's bench adds ``eco/grade/tb.patch``, which aims the freeze with a window in phase 3 of each random
+       run and checks that the frozen-edge count rose. Release 1.1 keeps its locked bench, and its notes list the
+       weakness.
+     - Sign-off's bench, gate-level, coverage and mutant checks on both grade configurations, and a probe of every
+       random goal over 50 seeds and five starts at 800 and 851 ps (run record Testbench of the 1.25 GHz grade).
+   * - 44
+     - medium
+     - The four-state check released ``rst_n`` at 3.2 ns while ``reg_rst_n`` was still low, against the
+       specification's power-up order, and did not fail on unknown register reads. The netlist runs read
+       ``REQUESTS`` as 32 unknown bits and passed.
+     - The check releases ``rst_n`` at the first ``clk`` edge after the fourth ``reg_clk`` edge with ``reg_rst_n``
+       low, and fails on any unknown bit in a register read or a valid response. The earlier start is its bad
+       input.
+     - ``four-state``, ``four-state-layouts``, ``freeze-four-state`` and ``grade-four-state`` on the RTL, the
+       synthesized netlists and the final netlists of all six layouts, and ``four-state-bad``.
+   * - 45
+     - medium
+     - The three skew attempts were all settings of the tree builder, while the record names the cause: gated
+       registers two buffer levels below their gates, and early top-level leaves of ungated registers.
+     - A stage of the grade's own between the tree and routing (``grade/clock_skew.tcl``) measures every register
+       on the placed estimate with the extraction rules, resizes the late leaves and the buffer above them, and
+       puts the early registers of each leaf behind a delay buffer. The skew at SS is 22.9 ps (A) and 19.5 ps (B),
+       and every other clock, area and timing target holds, so the stage is kept.
+     - The clock check on both grade layouts, sign-off on both grade configurations, and the run record Clock tree
+       of the 1.25 GHz grade.
+   * - 46
+     - medium
+     - The release 1.2 plan held the release back on a target missed after three attempts, while release 1.0 was
+       made with its skew open. ``make signoff`` ended with exit status 2 on the listed skew rows and never ran the
+       clock check on the layouts of releases 1.0 and 1.1.
+     - ``make signoff`` fails only on checks that fail outside ``signoff/pending``, and lists the rows that stood
+       open. The clock check runs on all six layouts, and the skew misses of releases 1.0 and 1.1 stand as own rows.
+     - The release run's exit status and its list of open rows (run record Release 1.2).
+   * - 47
+     - high
+     - CI counted any failure of a grade clock check as open while the skew row stood, though the check also fails
+       on insertion and slew, so an insertion over its target would have shown as open.
+     - The clock check reads ``signoff/pending`` itself. A skew row lets only the skew stand open, insertion and
+       slew fail whatever is listed, and a row under which the skew meets fails. CI counts a passing check that
+       prints an open row as open.
+     - Sign-off's fault ``clock_insertion_over_target`` on revision A of release 1.0, which plants a mean insertion
+       of 204.3 ps at SS while the row ``clock_skew_a`` stands, and the same fault on revision A of the grade.
+   * - 48
+     - medium
+     - A seed sweep cannot reproduce sign-off's gate-level streams, which reseed ``$urandom`` for each start, and CI
+       ran coverage and mutants only with release 1.1's bench at 851 ps.
+     - The patch was judged with sign-off's own bench, gate-level, coverage and mutant checks on both grade
+       configurations, with each goal's count recorded, and CI runs the grade's coverage and mutants.
+     - ``signoff run --only bench,gatesim,coverage,mutants`` on both grade configurations, and CI.
+   * - 49
+     - medium
+     - ``REG_CTRL`` is address 0, which the word-aligned draw picks one time in eight whatever the CTRL share, and a
+       fixed set word would rewrite the throttle level.
+     - While the window is open every random CTRL write keeps the bit set, with its draw unchanged, and the window's
+       words carry the model's current fields.
+     - The window's own checks, each seen failing on a broken copy of the window, and the throttled-skip goal's
+       count in the probe.
+   * - 50
+     - medium
+     - Failing on unknown bits alone would pass the RTL's out-of-order start, which read ``REQUESTS`` as 0x33 for 23
+       requests, and a release after a fixed number of core cycles does not follow the drawn port clock phase.
+     - The check compares ``REQUESTS`` and ``UPDATES`` with the events accepted, and counts ``reg_clk`` edges.
+     - ``four-state-bad``: the out-of-order start fails on the RTL by its ``REQUESTS`` count (0x3a at seed 1) and on
+       the synthesized netlist by an unknown ``REQUESTS``.
+   * - 51
+     - low
+     - The plan misstated the figures of the three trees and did not size the attempt from the per-register
+       arrivals or the area left under the band.
+     - The stage was sized from the per-register arrivals. It added 3.0 um2 (A) and 2.5 um2 (B) of delay cells and
+       larger buffers, kept the macro leads and left no hold cell on a macro input. Revision A's sign-off setup
+       fell from +35.9 to +19.5 ps and hold from +5.1 to +3.9 ps, and revision B stands at 65.43% utilization.
+     - The run record Clock tree of the 1.25 GHz grade, and the clock check.
+
+The grade's bench patch was then read line by line against release 1.1's patched bench by a reviewer who had no
+part in it. Every point of the plan holds: the CTRL word matches the register map and the model's decode and
+changes bit 2 alone, the window's rule keeps the draw of every random command, the window stays clear of the core
+resets and the crowded phases' CTRL writes at every seed, and no compare, assertion, goal, run, seed or plusarg
+was removed. Three low findings stand and are not taken into the patch, which is not changed again before it is
+locked with the grade's sources. The wait for an idle register host before each window write has no limit of its
+own, so a hang there would end only on the bench's watchdog. The window checks the freeze bit at its end, not at
+every cycle, though the frozen-edge check would still catch a window that was never frozen. A phase that the
+window stretched past 1,500 cycles would run long without a message. The reviewer also found the README and the
+release notes stale after the patch, and release 1.1's notes without its bench's weakness, which are corrected.
