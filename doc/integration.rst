@@ -303,21 +303,22 @@ group is again the update inputs:
 =================  ==============  ======================  ======================
 Port group         Budget inside   Margin, revision A      Margin, revision B
 =================  ==============  ======================  ======================
-Request inputs     435 ps          101.2 ps                125.6 ps
-Update inputs      305 ps          59.5 ps                 40.0 ps
-Redirect inputs    395 ps          129.5 ps                128.0 ps
-Response outputs   350 ps          112.8 ps                123.1 ps
+Request inputs     435 ps          93.8 ps                 112.3 ps
+Update inputs      305 ps          62.7 ps                 38.6 ps
+Redirect inputs    395 ps          124.4 ps                138.8 ps
+Response outputs   350 ps          102.9 ps                120.4 ps
 =================  ==============  ======================  ======================
 
-The grade's clock trees are built anew, so their insertion differs from release 1.0's:
+The grade's clock trees are built anew, and a stage of their own brings the ``clk`` registers into a skew window,
+so their insertion differs from release 1.0's:
 
 ================  ==========================  ==========================  ==========================
 Revision, clock   SS (min, mean, max)         TT (min, mean, max)         FF (min, mean, max)
 ================  ==========================  ==========================  ==========================
-A, ``clk``        174.0, 190.4, 204.5 ps      129.8, 144.0, 154.9 ps      106.4, 119.8, 130.5 ps
-B, ``clk``        174.4, 187.5, 201.7 ps      131.8, 140.5, 149.2 ps      108.3, 115.8, 125.2 ps
-A, ``reg_clk``    70.5, 71.5, 73.6 ps         52.5, 53.4, 55.1 ps         43.2, 44.0, 45.6 ps
-B, ``reg_clk``    84.0, 85.4, 86.9 ps         63.4, 64.6, 65.7 ps         52.7, 54.0, 55.1 ps
+A, ``clk``        180.3, 190.5, 203.2 ps      134.2, 144.0, 155.2 ps      109.4, 119.8, 130.8 ps
+B, ``clk``        178.4, 187.6, 197.9 ps      133.5, 140.6, 148.8 ps      108.4, 116.0, 124.2 ps
+A, ``reg_clk``    70.4, 71.5, 73.6 ps         52.5, 53.4, 55.2 ps         43.2, 44.0, 45.6 ps
+B, ``reg_clk``    83.9, 85.3, 86.6 ps         63.3, 64.5, 65.6 ps         52.7, 53.9, 55.0 ps
 ================  ==========================  ==========================  ==========================
 
 The static drop is estimated with 2.66 mW for each macro, the specification's 2.5 mW scaled to 1.25 GHz.

@@ -875,10 +875,17 @@ Clock tree
 
 The tree keeps release 1.0's method and settings: the register tree is built first, with a 25 ps bound, from the
 SLVT buffers ``BUFx4`` to ``BUFx16f``, and each macro clock pin is then hung up the tree with its lead at the fast
-corner, so no macro input needs a hold cell. Tighter trees were built and measured (run record Clock tree of the
-1.25 GHz grade). A 10 ps bound met the skew target but added 14 ps to every register's insertion, and a 10 ps bound
-with ``BUFx8`` and larger alone left revision A at 26.9 ps and put revision B over its utilization band. The grade's
-skew at SS therefore misses the 25 ps target, and the timing budgets count no gain from the tree.
+corner, so no macro input needs a hold cell. With those settings alone the grade's skew at SS was 30.6 ps (A) and
+27.2 ps (B). The earliest registers stood on top-level leaves without a clock gate, and the latest on small leaves
+three levels below the update input's gate and the provider gate.
+
+A stage of the grade's own between the tree and routing (``grade/clock_skew.tcl``) therefore measures every ``clk``
+register at SS on the placed estimate, read with the extraction rules, and sets a window from 8 ps below to 7 ps
+above their median arrival. It gives a late leaf and the buffer above it the smallest sizes that bring its
+registers into the window, and puts the early registers of a leaf behind a delay buffer of their own. The window
+is 15 ps wide, because routing moves single leaves by up to 7 ps against the estimate. Buffers that drive a macro
+leaf's chain keep their size, so the macro leads stay as the tree stage set them. Hold is left to the routing
+stage's repair and the ECO (run record Clock tree of the 1.25 GHz grade).
 
 Routing
 ~~~~~~~
@@ -891,21 +898,22 @@ rounds. Both revisions then start detailed routing with no overflow.
 Measured
 ~~~~~~~~
 
-The final layouts of commit 1bd23f4, in sign-off's timing where the row says so and in the project's own checks
-otherwise (run record Closure of the 1.25 GHz grade):
+The final layouts of commit c4e6227, in sign-off's timing where the row says so and in the project's own checks
+otherwise (run records Clock tree of the 1.25 GHz grade and Release 1.2):
 
 ============================================  ======================  ======================
 Figure                                        Revision A              Revision B
 ============================================  ======================  ======================
-Setup at 800 ps, worst corner (sign-off)      +35.9 ps                +34.3 ps
-Hold, worst corner (sign-off)                 +5.1 ps                 +5.2 ps
-Utilization of the final layout               60.31%                  65.33%
-SLVT share                                    13.73%                  21.29%
+Setup at 800 ps, worst corner (sign-off)      +19.5 ps                +33.9 ps
+Hold, worst corner (sign-off)                 +3.9 ps                 +4.6 ps
+Utilization of the final layout               60.28%                  65.43%
+SLVT share                                    9.50%                   19.83%
 Static drop, VDD and VSS (sign-off)           1.26%, 1.19%            1.26%, 1.16%
-``clk`` skew at SS                            30.6 ps                 27.2 ps
-``clk`` mean insertion at SS                  190.4 ps                187.5 ps
-Power on the workload (sign-off)              259.3 mW                259.3 mW
+``clk`` skew at SS, TT and FF                 22.9, 21.0, 21.4 ps     19.5, 15.3, 15.7 ps
+``clk`` mean insertion at SS                  190.5 ps                187.6 ps
+Power on the workload (sign-off)              259.3 mW                259.4 mW
 ============================================  ======================  ======================
 
-The skew misses its target in both revisions. The released bench's random run of seed 2 fails its stimulus goal at
-800 ps, so the grade does not pass sign-off until the bench changes.
+The grade's testbench is release 1.1's with ``eco/grade/tb.patch``, which sets the freeze bit in a window of phase 3
+of each random run and checks that the freeze dropped events there. Release 1.1's random runs met that goal only by
+chance, and at 800 ps the run of seed 2 did not (run record Testbench of the 1.25 GHz grade).

@@ -15,24 +15,39 @@ version 1.0's outline, notch and pins, so it drops into version 1.0's place on t
 
 The grade's netlist is synthesized from version 1.1's patched copy at 800 ps, and adds 14.4 um2 of standard cells to
 version 1.0's. Both revisions are placed, clocked and routed anew with the released flow scripts and the grade's own
-constraints, in ``build/grade``. The routing stage spreads the cells twice as far around an overflow as before.
+constraints, in ``build/grade``. A stage of the grade's own between the clock tree and routing delays the earliest
+registers and strengthens the latest leaves, so that the ``clk`` skew meets 25 ps, and the routing stage spreads
+the cells twice as far around an overflow as before. The grade's testbench is version 1.1's with one more patch,
+``eco/grade/tb.patch``, which sets the freeze bit in a fixed window of each random run, so that the freeze meets
+traffic at any clock ratio.
 
 State
 ~~~~~
 
-Version 1.2 is not released. Both grade layouts meet 800 ps in setup and hold, the outline, pins, utilization,
-SLVT share, drop and routing targets, but two items stand open in ``signoff/pending``:
+Version 1.2 is released at commit ec332e6. A fresh clone of that commit ran ``make signoff SIGNOFF_FLAGS=--release``:
+it built versions 1.0 and 1.1 again with layouts equal to their release digests, built both grade layouts, and
+``signoff run --release`` gave SIGNOFF PASS on all six configurations. Every own check passed, apart from the clock
+checks of versions 1.0 and 1.1, whose skew misses stand open in ``signoff/pending`` as they have since version 1.0
+(run record Release 1.2).
 
-- The released testbench, which stays as it is while the grade is closed, fails one of its runs at 800 ps. Its
-  random run of seed 2 asserts that it reaches an edge at which the freeze drops a counted event, and at 800 ps it
-  reaches none, though every compare of the run passes. The same run reaches such edges at 851 ps. The bench,
-  coverage, mutant and gate-level checks of both grade configurations fail on that run.
-- The ``clk`` skew at SS is 30.6 ps (A) and 27.2 ps (B) against the specification's 25 ps, after three tree settings
-  were built (run record Clock tree of the 1.25 GHz grade).
+The three versions side by side, at sign-off unless the row says otherwise:
 
-A clean release run at commit 178ca73 rebuilt versions 1.0 and 1.1 equal to their release digests, built both grade
-layouts, and gave SIGNOFF PASS on the four released configurations. The two grade configurations failed there on
-the bench's run above alone, and the own checks on the grade's skew alone (run record Release 1.2).
+===============================  ======================  ======================  ======================
+Figure (revision A / B)          Version 1.0             Version 1.1             Version 1.2
+===============================  ======================  ======================  ======================
+``clk`` period at SS             851 ps                  851 ps                  800 ps
+Setup, worst corner and mode     +36.1 / +34.6 ps        +36.1 / +34.6 ps        +19.5 / +33.9 ps
+Hold, worst corner and mode      +3.1 / +4.9 ps          +3.0 / +4.9 ps          +3.9 / +4.6 ps
+``clk`` skew at SS (own check)   34.9 / 29.0 ps, open    35.0 / 29.0 ps, open    22.9 / 19.5 ps
+Utilization (own check)          59.90% / 65.20%         59.91% / 65.20%         60.28% / 65.43%
+Static drop, worse rail          1.23% / 1.19%           1.23% / 1.19%           1.26% / 1.26%
+Power on the workload            244.4 / 244.1 mW        244.4 / 244.1 mW        259.3 / 259.4 mW
+Mutants caught, all / control    29 of 30, 19 of 20      29 of 30, 19 of 20      29 of 30, 19 of 20
+Released at commit               5295f41                 32e98c9                 ec332e6
+===============================  ======================  ======================  ======================
+
+Version 1.0's figures come from its release record, version 1.1's from its own, and version 1.2's from the sign-off
+runs of the grade layouts of commit c4e6227, which the release run at ec332e6 rebuilt byte for byte.
 
 Contents
 ~~~~~~~~
@@ -46,7 +61,9 @@ Item                                            Where
 ==============================================  ===================================================================
 Constraints of both modes                       ``grade/wadena_bpu_1250_func.sdc``, ``_shift.sdc``
 Settings and make rules                         ``grade/settings.mk``, ``grade/grade.mk``, ``tools/grade.mk``
-Change to the design description                ``eco/grade/design.patch``, applied to ``build/grade/src``
+Changes to the design description and bench     ``eco/grade/design.patch``, ``eco/grade/tb.patch``, applied to
+                                                ``build/grade/src``
+Skew stage                                      ``grade/clock_skew.tcl``
 Synthesized netlist                             ``build/grade/synth/wadena_bpu.v`` (``make grade-synth``)
 Routed databases, final DEF and GDS             ``build/grade/REV/final.odb``, ``final.def``,
                                                 ``build/grade/REV/views/wadena_bpu_REV_1250.gds``
@@ -61,8 +78,10 @@ Sign-off configurations and reports             ``signoff/wadena_bpu_REV_1250.to
 Known limits
 ~~~~~~~~~~~~
 
-The known limits of version 1.0 hold for version 1.2 too, with the skew figures above. The static drop is an
-estimate that rests on the macros' Liberty power with 2.66 mW added for each macro.
+The known limits of version 1.0 hold for version 1.2 too, but for the skew, which version 1.2 meets. The static drop
+is an estimate that rests on the macros' Liberty power with 2.66 mW added for each macro. Revision A's setup margin
+at 800 ps, +19.5 ps, is the smallest of the three versions, on the history tap pointers launched by the redirect ID
+registers that the skew stage delays. Revision B stands at 65.43% utilization, 0.07 points under its band's top.
 
 Version 1.1
 -----------
@@ -111,7 +130,11 @@ Sign-off configurations and reports             ``signoff/wadena_bpu_REV_freeze.
 Known limits
 ~~~~~~~~~~~~
 
-The known limits of version 1.0 below hold for version 1.1 too. The ECO adds no buffer and no hold cell, and its
+The known limits of version 1.0 below hold for version 1.1 too. Version 1.1's testbench reaches its goal on the
+freeze bit in the random runs by chance: over 50 seeds its random test sees no edge at which the freeze drops an
+event on 10 seeds at 851 ps and on 12 at 800 ps, though every compare passes. Sign-off's three random seeds reach
+the goal at 851 ps, so version 1.1 passes sign-off, but at another clock ratio or seed the goal can fail. Version
+1.2's testbench aims the freeze (run record Testbench of the 1.25 GHz grade). The ECO adds no buffer and no hold cell, and its
 sign-off figures are within 0.1 ps of version 1.0's in setup and hold (run record Release 1.1). After a build from
 an empty folder, ``make freeze`` built version 1.0 once more, with equal layouts. The make rules of version 1.2 remove
 the cause (design review, finding 29).
