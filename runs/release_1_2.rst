@@ -189,7 +189,7 @@ What failed or was not checked
   ``signoff/pending``.
 - Release 1.1's bench, which stays locked, reaches its freeze goal in the random runs by chance (run record Testbench
   of the 1.25 GHz grade).
-- Run 4 did not have the machine to itself: the own checks of the working build ran beside its first hour, and CI's test clone
-  beside its own checks, so its duration and memory figures are upper bounds.
+- Run 4 did not have the machine to itself. The own checks of the working build ran beside its first hour, and CI's
+  test clone beside its own checks, so its duration and memory figures are upper bounds.
 - Not run: a gate-level run of the grade's netlists with delays, and any measurement on silicon. Every timing,
   drop and power figure rests on the macros' typical-only views and Liberty power, so those figures are estimates.
