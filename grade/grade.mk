@@ -9,11 +9,12 @@ $(GRADE_SOURCE_STAMPS)/%.md5: % FORCE
 	@mkdir -p $(dir $@)
 	@md5sum $< | cmp -s - $@ || md5sum $< > $@
 
-# Copy the released sources, patch the copy to release 1.1, and patch it for the grade
+# Copy the released sources, patch the copy to release 1.1, and patch it for the grade and the fixes
 # The copy's design description points at the copy and runs the bench at 800 ps, and its
-# constraints/ holds the grade's functional SDC for the synthesis script.
+# constraints/ holds the grade's functional SDC for the synthesis script. A second description
+# runs the same bench at 851 ps with the released constraints, for the sign-off at 1.175 GHz.
 $(GRADE_SRC)/design.json: $(addprefix $(GRADE_SOURCE_STAMPS)/,$(addsuffix .md5,$(FREEZE_RELEASED) $(FREEZE_PATCHES) \
-        $(GRADE_PATCHES) $(GRADE_SDC_FUNC)))
+        $(GRADE_PATCHES) $(GRADE_BASE_CLOCK_PATCH) $(GRADE_SDC_FUNC)))
 	@rm -rf $(GRADE_SRC)
 	@mkdir -p $(GRADE_SRC)/constraints
 	@cp -r rtl model tb design.json $(GRADE_SRC)/
@@ -21,6 +22,9 @@ $(GRADE_SRC)/design.json: $(addprefix $(GRADE_SOURCE_STAMPS)/,$(addsuffix .md5,$
 	    patch -p1 --quiet --no-backup-if-mismatch -d $(GRADE_SRC) < $$patch || \
 	        { echo "grade: $$patch does not apply"; rm -f $@; exit 1; }; \
 	done
+	@cp $(GRADE_SRC)/design.json $(GRADE_SRC)/design_1175.json
+	@patch -p1 --quiet --no-backup-if-mismatch -d $(GRADE_SRC) < $(GRADE_BASE_CLOCK_PATCH) || \
+	    { echo "grade: $(GRADE_BASE_CLOCK_PATCH) does not apply"; rm -f $@; exit 1; }
 	@cp $(GRADE_SDC_FUNC) $(GRADE_SRC)/constraints/wadena_bpu_func.sdc
 	@echo "grade: patched copy of the released sources in $(GRADE_SRC)"
 

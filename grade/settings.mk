@@ -4,7 +4,15 @@
 # prefix. The stage settings below are set only in a grade build (make GRADE=1250).
 GRADE_DIR := build/grade
 GRADE_SRC := $(GRADE_DIR)/src
-GRADE_PATCHES := eco/grade/design.patch eco/grade/tb.patch
+
+# Patches of the copy
+# The copy takes release 1.1's patches, then the grade's, then the fixes of release 1.3. The fixes'
+# base-clock description is a patched copy of the grade's.
+FREEZE_PATCHES := eco/freeze/rtl.patch eco/freeze/model.patch eco/freeze/tb.patch eco/freeze/design.patch
+FREEZE_RELEASED := design.json $(sort $(wildcard rtl/*.sv rtl/models/*.sv model/*.sv tb/*.sv))
+GRADE_PATCHES := eco/grade/design.patch eco/grade/tb.patch eco/fixes/rtl.patch eco/fixes/model.patch eco/fixes/tb.patch \
+    eco/fixes/design.patch
+GRADE_BASE_CLOCK_PATCH := eco/fixes/design_1175.patch
 GRADE_SDC_FUNC := grade/wadena_bpu_1250_func.sdc
 GRADE_SDC_SHIFT := grade/wadena_bpu_1250_shift.sdc
 GRADE_REVS := a b
