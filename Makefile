@@ -377,10 +377,7 @@ views: $(foreach rev,$(REVS),views-$(rev))
 # Committed views, the pin order document, the release manifest and the timing model check
 include scripts/handoff.mk
 
-# Release 1.1: the counter freeze as a patched copy and an ECO on the released layouts
-include eco/freeze.mk
-
-# Release 1.2: the 1.25 GHz grade of both revisions
+# Release 1.3: both revisions with release 1.1's function and the fixes, in the 1.25 GHz grade's flow
 include grade/grade.mk
 
 .PHONY: floorplan place tree early picture-final congestion congestion-tree ir check-floorplan check-floorplan-bad utilization
@@ -495,40 +492,32 @@ check-routed-bad: $(BUILD)/a/$(ROUTED).odb
 	$(OPENROAD) -no_init -python tests/cases/bad_routed.py --config flow/config.mk \
 	    --def $(BUILD)/a/$(ROUTED).def --sdc $(SDC_FUNC) --out build/flow/bad_routed$(NAME_SUFFIX)
 
-# Rebuild every layout and run the sign-off on all six configurations, and the own checks
-# Release 1.0 and its ECO (release 1.1) build beside the grade, one stage at a time each, so
-# that the two builds take 8 and 7 threads. The layouts of releases 1.0 and 1.1 must equal the
-# digests of their release records. The sign-off runs go SIGNOFF_PARALLEL at a time, each
-# with SIGNOFF_JOBS workers, and the own checks after them. The checks cover equivalence, the
-# four-state run, the scan shift and the testbench's short runs of the final netlists, the
-# timing models against the port budgets, and the committed views, of every layout.
+# Rebuild the layouts of release 1.3 and run the sign-off and the own checks
+# Both revisions build side by side in the grade's build. Each layout is signed off twice, at
+# 1.25 GHz and at 1.175 GHz. The sign-off runs go SIGNOFF_PARALLEL at a time, each with
+# SIGNOFF_JOBS workers, and the own checks after them. The checks cover equivalence, the
+# four-state run, the scan shift and the testbench's short runs of the final netlists, the bench
+# at 6 and 12 tables, the read-data holding check, the timing models against the port budgets, and
+# the committed views. Release 1.0's layouts build with make final, and releases 1.1 and 1.2 at the
+# commit that the README names.
 # SIGNOFF_FLAGS=--release runs the sign-off with the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 2
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: release-layouts grade-layouts signoff-runs own-checks
-release-layouts:
-	$(MAKE) final
-	$(MAKE) views
-	$(MAKE) freeze freeze-views
-
+.PHONY: grade-layouts signoff-runs own-checks
 grade-layouts:
 	$(MAKE) GRADE=1250 final
 	$(MAKE) GRADE=1250 views
 
 signoff-runs:
-	$(MAKE) -j$(SIGNOFF_PARALLEL) -k SIGNOFF_JOBS=$(SIGNOFF_JOBS) signoff-a signoff-b signoff-freeze-a signoff-freeze-b \
-	    grade-signoff-a grade-signoff-b
+	$(MAKE) -j$(SIGNOFF_PARALLEL) -k SIGNOFF_JOBS=$(SIGNOFF_JOBS) grade-signoff-a grade-signoff-b \
+	    grade-signoff-1175-a grade-signoff-1175-b
 
 own-checks:
-	$(MAKE) -k release-digests freeze-release-digests grade-area \
-	    check-overflow check-pins check-slvt check-macro-hold check-routed check-results check-clock \
-	    checks gatesim-routed timing-model views-check \
-	    freeze-own-checks freeze-checks freeze-gatesim \
-	    grade-check-overflow grade-check-pins grade-check-slvt grade-check-macro-hold grade-check-routed \
-	    grade-check-results grade-check-clock-a grade-check-clock-b grade-checks grade-gatesim grade-timing-model \
-	    grade-views-check
+	$(MAKE) -k grade-area grade-check-overflow grade-check-pins grade-check-slvt grade-check-macro-hold \
+	    grade-check-routed grade-check-results grade-check-clock-a grade-check-clock-b grade-checks grade-gatesim \
+	    grade-timing-model grade-views-check table-bench read-hold-check
 
 # The run fails on any sign-off or own check that fails outside signoff/pending, and lists the
 # own checks' rows that stood open.
@@ -536,7 +525,7 @@ SIGNOFF_LOG := build/flow/signoff.log
 
 signoff:
 	$(MAKE) synth grade-sources grade-synth
-	$(MAKE) -j2 release-layouts grade-layouts
+	$(MAKE) grade-layouts
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@$(MAKE) -k signoff-runs own-checks 2>&1 | tee $(SIGNOFF_LOG); status=$${PIPESTATUS[0]}; \
 	    echo "signoff: rows of signoff/pending that stood open in the own checks:"; \

@@ -46,7 +46,8 @@ ifeq ($(GRADE),)
 GRADE_JOBS := 2
 GRADE_TARGETS := floorplan place tree route final views pictures picture-final worst-paths early-a early-b \
     check-floorplan check-floorplan-bad check-pins check-slvt check-macro-hold check-overflow check-routed \
-    check-results check-clock-a check-clock-b timing-model signoff-a signoff-b release-files pins-check
+    check-results check-clock-a check-clock-b timing-model signoff-a signoff-b signoff-1175-a signoff-1175-b \
+    release-files release pins-check
 .PHONY: $(addprefix grade-,$(GRADE_TARGETS)) grade-views-check grade-views-commit
 $(addprefix grade-,$(GRADE_TARGETS)): grade-%:
 	$(MAKE) --no-print-directory -j$(GRADE_JOBS) GRADE=1250 $*
@@ -90,28 +91,17 @@ views-commit-grade: $(foreach rev,$(REVS),$(call view_files,$(rev)))
 	    echo "grade-views-commit: $(COMMITTED_VIEWS)/wadena_bpu_$${rev}$(NAME_SUFFIX)$$view"; \
 	done; done
 
-# Build the large hand-off files of the grade for the release manifest
-# These are the grade build's own. Its release_files also names those of release 1.1, whose
-# rules would then run with the grade's stamps and settings and overwrite release 1.1's layouts.
+# Sign off each layout at 1.175 GHz, against the base limits and the released constraints
+.PHONY: $(foreach rev,$(REVS),signoff-1175-$(rev))
+$(foreach rev,$(REVS),signoff-1175-$(rev)): signoff-1175-%: final-%
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/wadena_bpu_$*_1175.toml --out build/flow/signoff/$*_1175
+
+# Build the large hand-off files of release 1.3 for the release manifest
 release-files: $(own_release_files)
 endif
 
-# Large hand-off files of the grade for the release manifest
-# A release build lists them beside those of releases 1.0 and 1.1, and has a grade build make them first.
-grade_release_files = $(GRADE_DIR)/synth/wadena_bpu.v $(foreach rev,$(GRADE_REVS),\
-    $(GRADE_DIR)/$(rev)/final.def $(GRADE_DIR)/$(rev)/final.odb $(addprefix $(GRADE_DIR)/$(rev)/views/wadena_bpu_$(rev)_1250,\
-    .gds .spef .v _power.v _func.sdc _shift.sdc))
-
 ifeq ($(GRADE),)
-release_files += $(grade_release_files)
-release: $(grade_release_files)
-
-# Have a grade build make them when make release is asked for, and only then
-# Otherwise every check that reads a grade layout would start a grade build of all of them.
-ifneq ($(filter release,$(MAKECMDGOALS)),)
-$(filter-out $(GRADE_DIR)/synth/wadena_bpu.v,$(grade_release_files)): | grade-release-files
-endif
-
-# Leave the committed grade views to the grade's views check in the release 1.0 views check
-views_elsewhere += $(foreach rev,$(GRADE_REVS),$(addprefix wadena_bpu_$(rev)_1250,_ss.lib _tt.lib _ff.lib _scan_chains.txt))
+# Leave the committed views of releases 1.1 and 1.3 out of the release 1.0 views check
+views_elsewhere += $(foreach rev,$(GRADE_REVS),$(addprefix wadena_bpu_$(rev)_1250,_ss.lib _tt.lib _ff.lib _scan_chains.txt) \
+    $(addprefix wadena_bpu_$(rev)_freeze,_ss.lib _tt.lib _ff.lib _scan_chains.txt))
 endif

@@ -63,17 +63,23 @@ side_by_side() {
     done
 }
 
-# Function: lock, design and bench of every configuration, and coverage and mutants of release 1.1's
-# bench at 1.175 GHz and of the grade's bench at 1.25 GHz
+# Function: lock, design and bench of the frozen design and of release 1.3 at both clocks, with the
+# coverage and mutants of release 1.3's bench at 1.25 GHz
 side_by_side \
     "function_a signoff run signoff/wadena_bpu_a.toml --only lock,design,bench -j 2 --out build/ci/function_a" \
     "function_b signoff run signoff/wadena_bpu_b.toml --only lock,design,bench -j 2 --out build/ci/function_b" \
-    "freeze_sources make freeze-sources grade-sources"
+    "grade_sources make grade-sources"
 side_by_side \
-    "function_freeze_a signoff run signoff/wadena_bpu_a_freeze.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/function_freeze_a" \
-    "function_freeze_b signoff run signoff/wadena_bpu_b_freeze.toml --only lock,design,bench -j 1 --out build/ci/function_freeze_b" \
-    "function_grade_a signoff run signoff/wadena_bpu_a_1250.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/function_grade_a" \
-    "function_grade_b signoff run signoff/wadena_bpu_b_1250.toml --only lock,design,bench -j 1 --out build/ci/function_grade_b"
+    "function_grade_a signoff run signoff/wadena_bpu_a_1250.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function_grade_a" \
+    "function_grade_b signoff run signoff/wadena_bpu_b_1250.toml --only lock,design,bench -j 2 --out build/ci/function_grade_b" \
+    "function_1175_a signoff run signoff/wadena_bpu_a_1175.toml --only lock,design,bench -j 2 --out build/ci/function_1175_a" \
+    "function_1175_b signoff run signoff/wadena_bpu_b_1175.toml --only lock,design,bench -j 2 --out build/ci/function_1175_b"
+
+# The bench at 6 and 12 tables, the new tests on the released RTL, and the read-data holding check
+step table_bench make table-bench
+step new_tests_fail_on_released_rtl make table-bench-bad
+step read_hold_check make read-hold-check
+step read_hold_check_fails_on_released_rtl make read-hold-check-bad
 
 # The grade's netlist and its area budget over release 1.0's
 step synth make synth grade-synth

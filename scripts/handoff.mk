@@ -13,7 +13,7 @@ committed_views = $(foreach rev,$(REVS),$(addprefix $(call view_base,$(rev)),_pi
     _scan_chains.txt))
 
 # Large hand-off files of both revisions and the frozen netlist
-# Releases 1.1 and 1.2 add theirs to release_files, and own_release_files keeps this build's alone.
+# The grade build lists its own, release 1.3's, the same way.
 release_files = $(own_release_files)
 own_release_files = $(NETLIST) $(foreach rev,$(REVS),$(call view_base,$(rev)).gds $(BUILD)/$(rev)/final.def \
     $(BUILD)/$(rev)/final.odb $(call view_base,$(rev)).spef $(call view_base,$(rev)).v \

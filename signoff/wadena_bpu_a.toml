@@ -59,7 +59,7 @@ reason = "request and acknowledge flags of the register port, each held until th
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.command_write", "u_regport.command_addr", "u_regport.command_wdata", "u_regs.read_data_hold"]
-reason = "command and read data words, loaded only under the handshake and held while the other side samples them"
+reason = "command and read data words, loaded only under the handshake. In this release a core reset after the core acknowledged a read and before reg_ack lets the core load the read data word again while the port may sample it, which release 1.3 fixes"
 
 # Faults in the own checks
 # Each command names its built inputs with -o, so that make takes them as they stand and never

@@ -1,4 +1,4 @@
-# Wadena-BPU revision B sign-off, 1.25 GHz grade
+# Wadena-BPU revision B sign-off, release 1.3 at 1.25 GHz
 
 include = "signoff/wadena_bpu_b_1250.limits.toml"
 design = "build/grade/src/design.json"
