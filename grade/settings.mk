@@ -67,4 +67,20 @@ SETTINGS_clock_skew := $(filter GRADE_SKEW_%,$(.VARIABLES))
 # it, and more rounds give the spreading room to settle.
 ROUTE_SPREAD_REACH := 2.28
 ROUTE_SPREAD_ROUNDS := 5
+
+# Revision B
+# B's south band holds the same update input registers and count logic as A's on 16 um less
+# width, and carries the read data of the south tile row west to the selection logic. With release
+# 1.3's netlist, B's global route kept 4 to 6 overflow markers in the band at x = 128.4 um, one M2
+# or M4 track over on five gcell rows across its height. One more row of band (3.51 um) left none
+# there. The corner of table 10 then kept one or two markers on M3, one track over, which M3 with
+# 10% of its tracks and M5 with 15% held back for the detailed router left out. Two more rows
+# (3.78 um) also routed clean, but with about 200 more buffers than the 3.24 um band, which took
+# B just over its utilization band. Revision A keeps release 1.2's settings, under which it routes
+# without overflow.
+FLOOR_SOUTH_BAND_B := 3.51
+ROUTE_LAYER_ADJUSTMENTS_B := M2 0.2 M3 0.1 M4 0.1 M5 0.15 M6 0 M7 0.2
+$(GRADE_DIR)/b/1_floorplan.odb: private export FLOOR_SOUTH_BAND = $(FLOOR_SOUTH_BAND_B)
+$(GRADE_DIR)/b/7_route.odb $(GRADE_DIR)/b/8_eco.odb $(GRADE_DIR)/b/wadena_bpu_b_placed.png \
+    $(GRADE_DIR)/b/wadena_bpu_b_congestion.png: private export ROUTE_LAYER_ADJUSTMENTS = $(ROUTE_LAYER_ADJUSTMENTS_B)
 endif
