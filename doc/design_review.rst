@@ -135,8 +135,8 @@ Second review
      - With toggled request and acknowledge flags, a core reset alone after an odd number of accesses either
        acknowledges a write that the core never executes or replays an old command.
      - A four-phase handshake on level flags that are both 0 when idle. The port starts a request only when it sees
-       the acknowledge low. A core reset can still make the core execute an acknowledged command once more, and the
-       interface states that outcome.
+       the acknowledge low. Up to release 1.2 a core reset could still make the core execute an acknowledged command
+       once more. Release 1.3 leaves the acknowledge flag out of the core reset (finding 53).
      - Testbench: a core reset alone after an odd and after an even number of accesses, in every phase of a
        transfer.
    * - 3

@@ -76,18 +76,20 @@ Redirect
 
 A redirect is sampled at every edge at which ``rdr_valid`` is high. It names the checkpoint ID of the last request
 on the correct path. That ID is the low six bits of the request's sequence number, at bits 196+7T + 5 to 196+7T of
-its token (bits 201 to 196+77 = 278 to 273 at 11 tables). The next request gets the following ID, and is predicted
-with the history that followed the named request. A redirect may name any of the last 64 accepted requests,
-including the one accepted at the edge before the redirect.
+its token (bits 278 to 273 at 11 tables). The next request gets the following ID, and is predicted with the history
+that followed the named request. A redirect may name any of the last 64 accepted requests that no later redirect
+has cut off from the path, including the one accepted at the edge before the redirect.
 
 Token
 -----
 
-The token layout is given in the specification, section Token. The sequence number is 15 bits wide at 11 tables. It
-rises by one for each accepted request and jumps forward at each redirect, so it is always above every earlier one.
-An update protects a newly allocated way from count writes of older tokens when it arrives within 2\ :sup:`14` =
-16,384 sequence numbers of the newest request and when fewer than 16 allocations fall between its request and its
-update.
+The token layout is given in the specification, section Token. The sequence number is ``SEQ_BITS`` wide, 15 bits at
+11 tables. It rises by one for each accepted request and by 1 to 127 at each redirect, counted from the number
+before the redirect's edge, modulo 2\ :sup:`SEQ_BITS`. An update protects a newly allocated way from count writes
+of older tokens when it arrives within 2\ :sup:`SEQ_BITS-1` (16,384 at 11 tables) sequence numbers of ``next_seq``,
+the number that the next request will take, as it stands after the edge that accepts the update, and when fewer than 16 allocations fall between its request and its update. The block forgets an allocation
+once ``next_seq`` is 2\ :sup:`SEQ_BITS-1` past it, so an allocation never drops the count write of a token whose
+request saw it.
 
 Where requests meet
 -------------------
@@ -143,33 +145,38 @@ Resets
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous and active low. Hold ``rst_n`` low for at least 4 ``clk`` cycles and
 ``reg_rst_n`` for at least 4 ``reg_clk`` cycles. At power-up, assert both and keep ``rst_n`` low until ``reg_rst_n``
-has been low for 4 ``reg_clk`` cycles, because the register port's flag and holding registers power up unknown. After ``rst_n`` rises the core clears its tables for about 130
-cycles, and ``req_ready`` and ``upd_ready`` then rise together (the specification, section Resets and clear, gives
-the exact edge). No port accepts a transfer while the logic behind it is in reset.
+has been low for 4 ``reg_clk`` cycles, because the register port's two flags and its holding registers power up
+unknown. After ``rst_n`` rises the core clears its tables for about 130 cycles, and ``req_ready`` and ``upd_ready``
+then rise together (the specification, section Resets and clear, gives the exact edge). No port accepts a transfer
+while the logic behind it is in reset.
 
-A reset of one domain alone affects a register transfer in flight as follows.
+A reset affects a register transfer in flight as follows, with the edges *j*, *k* and *p* of the specification,
+section Resets and clear. A port reset takes effect at edge *p*\ +2. A transfer whose ``reg_ack`` the port pulses at
+edge *p* or *p*\ +1 is complete, and the table covers only those still in flight.
 
 ===========================================  =======================================================================
 Case                                         Outcome
 ===========================================  =======================================================================
-Core reset before the core executes the      The transfer waits and is executed after the reset. ``reg_ack``
-command                                      follows once.
-Core reset after the core executed the       ``reg_ack`` comes exactly once. It carries either the word read
-command, before ``reg_ack``                  before the reset or, if the port had not yet seen the acknowledge,
-                                             the word read when the core executes the command again after the
-                                             reset. A write is then in effect after the reset. If the port saw the
-                                             acknowledge first, the core may still execute the command a second
-                                             time after the reset, and a write may either stand or be cleared by
-                                             the reset like every other register. The order is free. A word is
-                                             never torn.
-Port reset before the core sees the request  The command is dropped and never executed. No ``reg_ack``.
-Port reset after the core saw the request    The command is executed exactly once. No ``reg_ack``. The port takes
-                                             its next request only after the core has lowered its acknowledge.
-Both resets together                         Both sides return to idle and no ``reg_ack`` is returned. A command
-                                             that the port had taken is executed at most once after the core
-                                             leaves its reset, when the core leaves reset before the port has
-                                             lowered its request flag. The core may also have executed it before
-                                             the resets.
+Core reset before the core executes the      The transfer waits and is executed after the reset. ``reg_ack`` follows
+command                                      once.
+Core reset after the core executed the       ``reg_ack`` comes exactly once and carries the word read before the
+command, before ``reg_ack``                  reset. The command is not executed again, so a write that the core
+                                             executed before the reset is then cleared by the reset like every other
+                                             register.
+Port reset before the core sees the request  The command is dropped and never executed, and no ``reg_ack`` returns
+                                             for it. A request that the host still holds when the port leaves reset
+                                             is taken as a new command.
+Port reset after the core saw the request    The command is executed once, and no ``reg_ack`` returns for it. The
+                                             port takes its next request only after the core has lowered its
+                                             acknowledge. A request that the host still holds when the port leaves
+                                             reset is taken as a new command and executed again.
+Both resets together                         A command that the port had taken is executed at most once, and no
+                                             ``reg_ack`` returns for it. If the core executed it at edge *j*\ +2 or
+                                             earlier, it is not executed again. Otherwise it is executed once, at
+                                             edge *k*\ +3, if the core still samples the port's request flag high at
+                                             edge *k*\ +1, and is dropped if the port's reset has lowered the flag
+                                             (at edge *p*\ +2) before then. A request that the host still holds when
+                                             the port leaves reset is taken as a new command.
 ===========================================  =======================================================================
 
 A core reset alone drops every request and update still in flight when the reset is applied, three edges after

@@ -5,8 +5,8 @@ Wadena-BPU is the conditional branch direction predictor of the server core. Eve
 fetch block address and predicts the direction of each of the eight 4-byte slots of the block, with a 2-bit
 confidence for each. It is a dual-count tagged-geometric predictor: a base table of 2-bit counters backed by
 ``TAGGED_TABLES`` tagged tables indexed and tagged with hashes of the block address and of geometric lengths of
-path history. Each tagged entry holds a taken count and a not-taken count, and the entry whose count pair gives the
-highest confidence provides the prediction.
+path history. Each tagged entry holds a taken count and a not-taken count, and the hitting entry whose count pair
+has the highest rank \|\ *t* - *n*\ \| provides the prediction, the longest history winning ties.
 
 The block is one flat hard macro in ASAP7 at 1.175 GHz (851 ps at SS, 0.63 V, 100 C) with 26 SRAM macros. The
 requirements estimate about 78,000 placed cells. The full design at 11 tagged tables places about 45,000, and that is
@@ -195,7 +195,8 @@ Provider per slot
 ~~~~~~~~~~~~~~~~~
 
 For each slot, the provider is the tagged table with a hit for that slot whose rank is highest, and among equal
-ranks the one with the highest number (the longest history). When no tagged table hits, the provider is the base.
+ranks the one with the highest number (the longest history). The rank, not the 2-bit confidence, decides. When no
+tagged table hits, the provider is the base.
 
 =====================  ==============================  ==========================================
 Provider               Direction                       Confidence
@@ -274,8 +275,9 @@ the following effects.
    with every earlier request's history bit, takes ``next_seq``, and returns its response as usual in cycle
    *r*\ +4. Its own history bit is not appended and its checkpoint is not written.
 3. From edge *r*\ +1, ``next_seq`` is {``next_seq[SEQ_BITS-1:6]`` + 1, *c* + 1 mod 64}, where ``next_seq`` is the
-   value before edge *r*, including the jump of any redirect at an earlier edge. Every later sequence number is
-   therefore above every earlier one, and the next request gets ID *c*\ +1.
+   value before edge *r*, including the jump of any redirect at an earlier edge. A later sequence number is
+   therefore above an earlier one, compared modulo 2\ :sup:`SEQ_BITS`, while they are less than
+   2\ :sup:`SEQ_BITS-1` apart, and the next request gets ID *c*\ +1.
 4. The history state becomes the checkpoint last written for ID *c*: the history registers themselves when their
    state has ID *c*, or else the store's entry *c*. A request at a redirect's own edge writes no checkpoint, so a
    later redirect that names its ID restores the older entry. The buffer is not restored. A request
@@ -340,16 +342,24 @@ So one eligible update in four allocates under throttle.
 Recent-allocation check
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The update unit records its last 16 allocations, each with its table, row and way and with *Y*, the sequence
-number of the first request accepted after the allocation became visible (``next_seq`` after edge *u*\ +1). A count
-write is dropped when a recorded allocation names the same table, row and way and the token's sequence number is
-below *Y*, compared modulo 2\ :sup:`SEQ_BITS` as a difference below 2\ :sup:`SEQ_BITS-1`. The allocation of the
-update accepted at edge *u* is checked by every update accepted from edge *u*\ +1 on. The records are cleared by a
-core reset.
+The update unit records its last 16 allocations, each with its table, row and way and with a sequence number *Y*.
+For the allocation of the update accepted at edge *u*, *Y* is ``next_seq`` as it stands after edge *u*\ +1 (a
+redirect sampled at edge *u*\ +1 moves ``next_seq`` only at edge *u*\ +2). A count write is dropped when a recorded
+allocation names the same table, row and way and the token's sequence number is below *Y*, compared modulo
+2\ :sup:`SEQ_BITS` as a difference below 2\ :sup:`SEQ_BITS-1`. The allocation of the update accepted at edge *u* is
+checked by every update accepted from edge *u*\ +1 on.
+
+A record is retired at the edge after a cycle in which ``next_seq``, as it stands in that cycle, is
+2\ :sup:`SEQ_BITS-1` or more past its *Y*, compared modulo 2\ :sup:`SEQ_BITS`. It is never retired at edge
+*u*\ +2, because it does not yet hold *Y* in cycle *u*\ +1. A retired record takes no part in the check. A core
+reset clears every record.
 
 The check is exact while fewer than 16 allocations fall between a request and its update, and while the request's
-sequence number is within 2\ :sup:`SEQ_BITS-1` (16,384 at 11 tables) of ``next_seq`` when its update is accepted.
-A redirect advances the sequence number by at most 64.
+sequence number is within 2\ :sup:`SEQ_BITS-1` (16,384 at 11 tables) of ``next_seq`` as it stands after the edge
+that accepts the update. A redirect advances the sequence number by 1 to 127, counted from ``next_seq`` before the
+redirect's edge, which is less than half the number space at every table count.
+A record is therefore retired before its difference to ``next_seq`` wraps, and a token within 2\ :sup:`SEQ_BITS-1`
+of ``next_seq`` cannot be older than a retired record.
 
 Register port
 -------------
@@ -365,11 +375,13 @@ four-phase handshake on two level flags that are both 0 when idle.
    read loads the read-data holding register with the register's value, and a write loads it with 0.
 3. The port sees the acknowledge through a two-flop synchronizer. At the first edge with it high, the port pulses
    ``reg_ack`` for one cycle with ``reg_rdata`` from the read-data holding register, and lowers its request flag.
-4. The core lowers its acknowledge flag once it sees the request flag low. The port takes a new request only once it
-   sees the acknowledge low.
+4. The core lowers its acknowledge flag once it sees the request flag low, in or out of reset. The port takes a new
+   request only once it sees the acknowledge low.
 
-Both holding registers have no reset and are loaded only under the handshake, so a reset of one domain never
-changes a word that the other is sampling. The synchronizer stages have no reset either.
+The acknowledge flag has no reset. It rises only when the core executes a command and falls only once the core sees
+the request flag low, so a core reset never makes the core execute a command that it has acknowledged a second
+time. Both holding registers have no reset either and are loaded only under the handshake, so a reset of one domain
+never changes a word that the other is sampling. The synchronizer stages have no reset.
 
 Registers
 ~~~~~~~~~
@@ -382,7 +394,8 @@ Address  Name             Access  Contents
 0x00     CTRL             RW      bit 0 ``alloc_enable`` (reset 1), bit 1 ``base_only`` (reset 0),
                                   bit 2 ``count_freeze`` (reset 0, new in release 1.1),
                                   bits 12:8 ``throttle_level`` (reset 16), other bits read 0
-0x04     STATUS           RO      bit 0 ``clear_busy``, bits 11:8 the value of ``TAGGED_TABLES``
+0x04     STATUS           RO      bit 0 ``clear_busy``, bits 11:8 the value of ``TAGGED_TABLES``, other
+                                  bits read 0
 0x08     REQUESTS         RW      Accepted requests
 0x0C     UPDATES          RW      Accepted updates
 0x10     MISPREDICTS      RW      Accepted updates with a mispredicted slot
@@ -408,21 +421,26 @@ Resets and clear
 ----------------
 
 Both resets are asynchronous inputs, active low. Each is synchronized in its own domain by two flip-flops. The
-core's synchronized reset is registered once more before it reaches the logic, and all other flip-flops reset
-synchronously. Every clock gate is enabled while its domain's synchronized reset is asserted, so that no register
-behind a gate misses its reset.
+core's synchronized reset is registered once more before it reaches the logic, and the control flip-flops reset
+synchronously. The register port's acknowledge flag, both holding registers, the synchronizer stages and the data
+registers have no reset (section Register port). Every clock gate is enabled while its domain's synchronized reset is asserted, so that no register behind a gate
+misses its reset.
 
 ========================  ================================  ==============================================
 Reset                     Minimum length                    Clears
 ========================  ================================  ==============================================
-``rst_n`` (core)          4 ``clk`` cycles                  All core state, the history, the update unit,
-                                                            CTRL and the statistics. Starts the clear.
+``rst_n`` (core)          4 ``clk`` cycles                  The core's control state, among it the history,
+                                                            the update unit's records, CTRL and the
+                                                            statistics, but not the acknowledge flag.
+                                                            Starts the clear.
 ``reg_rst_n`` (port)      4 ``reg_clk`` cycles (40 ns)      The port's request flag and ``reg_ack``
 ========================  ================================  ==============================================
 
 At power-up both resets must be asserted, and ``rst_n`` must stay low until ``reg_rst_n`` has been low for 4
 ``reg_clk`` cycles. The port's request flag and both holding registers power up unknown, and the core would
-otherwise execute whatever command the holding register holds if the flag powers up high.
+otherwise execute whatever command the holding register holds if the flag powers up high. The core's acknowledge
+flag also powers up unknown. It falls a few ``clk`` edges after the port's reset lowers the request flag, which
+this order allows for.
 
 The core minimum covers the synchronizer, the reset register, the clock gates' latches and one edge with the reset
 applied. The port minimum also lets the port's acknowledge synchronizer settle to the core's lowered flag before
@@ -437,9 +455,16 @@ Let edge *k* be the first edge at which the core synchronizer's first stage samp
 with the reset applied is *k*\ +2. The clear then writes row *i* of every table at edge *k*\ +3+\ *i*, for *i*
 from 0 to 127, and the reset history state to checkpoint entry *i* at the same edges for *i* from 0 to 63.
 ``req_ready`` and ``upd_ready`` are high from cycle *k*\ +130, so the first request and update can be accepted at
-edge *k*\ +131. ``STATUS.clear_busy`` is 1 until then.
+edge *k*\ +131. ``STATUS.clear_busy`` is 1 up to cycle *k*\ +129 and 0 from cycle *k*\ +130, so a read that the
+core executes at edge *k*\ +131 or later returns 0.
 
-What a reset of one domain alone does to a transfer in flight is stated in the interface document.
+Let edge *p* be the first ``reg_clk`` edge at which the port synchronizer's first stage samples ``reg_rst_n`` low,
+and *q* the first at which it samples it high. The port still takes a request and pulses ``reg_ack`` at edges *p* and *p*\ +1,
+holds its request flag and ``reg_ack`` low from edge *p*\ +2 to edge *q*\ +1, and takes a request again from edge
+*q*\ +2.
+
+What a reset of one domain, or of both, does to a register transfer in flight is stated in the interface document,
+section Resets.
 
 Clocks and modes
 ----------------
@@ -451,8 +476,9 @@ func        851 ps       10 ns        0
 shift       10 ns        10 ns        1
 ==========  ===========  ===========  ===============
 
-``reg_clk`` is asynchronous to ``clk``. Crossings are the register port's two flags and two holding registers and
-the two reset inputs, and each is bounded by ``set_max_delay -ignore_clock_latency`` of 851 ps with hold cut.
+``reg_clk`` is asynchronous to ``clk``, and it may stop while no register transfer is in flight. Crossings are the
+register port's two flags and two holding registers and the two reset inputs, and each is bounded by
+``set_max_delay -ignore_clock_latency`` of 851 ps with hold cut.
 
 Clock gates are ASAP7 integrated clock gates behind a wrapper, with the test enable on ``scan_en``. Every flip-flop
 is a scan flip-flop after synthesis. The ``clk`` flip-flops form 15 chains and the ``reg_clk`` flip-flops one, on
