@@ -4,7 +4,8 @@ Wadena-BPU design review
 The plan was reviewed against the requirements before design work started, by reviewers who had no part in it and
 worked concrete cases through it. A second review of the plan followed with four more cases, and a third review
 read the design as it stood after both revisions first passed sign-off. Later reviews read release 1.0, the plan of
-release 1.1 and its ECO, release 1.1 itself, the plan of the 1.25 GHz grade and the grade's implementation. Each
+release 1.1 and its ECO, release 1.1 itself, the plan of the 1.25 GHz grade, the grade's implementation and the
+fixes of release 1.3. Each
 fault below was shown with a failing case, and the plan was corrected for each. No requirement was eased. The last
 column names the test or run that covers the fault, and its state in this revision of the project.
 
@@ -615,3 +616,76 @@ own, so a hang there would end only on the bench's watchdog. The window checks t
 every cycle, though the frozen-edge check would still catch a window that was never frozen. A phase that the
 window stretched past 1,500 cycles would run long without a message. The reviewer also found the README and the
 release notes stale after the patch, and release 1.1's notes without its bench's weakness, which are corrected.
+
+Fixes of release 1.3
+--------------------
+
+Two faults of the released RTL were found with legal input at 11 tables, and at 6 and 12 (findings 52 and 53). One
+reviewer who had no part in the fixes then read the patched RTL, the specification's and the interface's new text,
+and the sign-off configurations, worked the cases below through them, and ran a register-port bench of the
+reviewer's own against both RTL copies at 851 and 800 ps, with random and all-ones starts of the port's flags and
+holding registers. Every case of the retirement and of the acknowledge flag held on the fixed RTL. The reviewer ran
+no gate-level simulation, synthesis, equivalence or timing, and worked the execution edge of the both-resets row
+from the RTL without simulating it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 32 28 26
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 52
+     - high
+     - After the clear, write CTRL 0x00001F01, allocate table 1, way 0, slot 4 of block A by a mispredicted update,
+       move ``next_seq`` 16,484 numbers on without an allocation, and update A's newest token with slot 4 taken.
+       Slot 4 keeps t = 1 and DROPS rises by one: the record never ages out, so every later token compares as older
+       than the allocation for half the number space.
+     - A record is retired at the edge after a cycle in which ``next_seq`` stands 2\ :sup:`SEQ_BITS-1` or more
+       past its *Y*. A redirect moves ``next_seq`` by at most 127, so no record passes the bound unseen, and every
+       token checked in the crossing cycle was issued before the crossing jump, so the check stays exact.
+     - The directed case of the bench, at 6, 11 and 12 tables (``table-bench``), failing on the released RTL
+       (``table-bench-bad``).
+   * - 53
+     - high
+     - A read of REQUESTS under traffic, with ``rst_n`` low for 4 to 11 ``clk`` cycles from about 19 to 23 ns after
+       the port takes it: the core reset clears the acknowledge flag while the port's request flag is high, the core
+       executes the read again and loads 0 into the holding register 5 to 405 ps before the port captures it, and
+       ``reg_rdata`` carries 0. The crossing is bounded only by 851 ps (800 ps).
+     - The acknowledge flag has no reset and falls once the request is seen low, so the core never executes an
+       acknowledged command again. The interface's reset table states the outcome, and the crossing entry's reason
+       is true of the design.
+     - The run ``register_read_reset``, at 6, 11 and 12 tables, and ``read-hold-check``, which finds a load 0.171
+       ns before a capture on the released RTL and none within 20.2 ns on the fixed one.
+   * - 54
+     - high
+     - The fixed RTL as first read came without its model and bench: on the fixed copy 3 of 11 runs failed against
+       the model (``register_core_reset`` expected the second execution's word), and at 12 tables ``workload``
+       failed on a count write that the model dropped through a retired record.
+     - The model takes both rules, and the bench the two tests.
+     - Sign-off's bench, gate-level, coverage and mutants checks on all four configurations.
+   * - 55
+     - low
+     - The specification said that all flip-flops but the acknowledge flag reset, while both holding registers,
+       the synchronizer stages and the data registers (a record's table, row, way and *Y*) have no reset.
+     - The text names the control state that a core reset clears and lists the flip-flops without a reset.
+     - None beyond reading the RTL.
+   * - 56
+     - low
+     - ``next_seq`` at 0x03F, a request accepted at edge *r* takes 0x03F, and a redirect sampled at *r* names ID 63:
+       ``next_seq`` is 0x040 after edge *r* and after *r*\ +1, so "1 to 127 at each redirect" fails edge by edge.
+     - The advance is counted from ``next_seq`` before the redirect's edge.
+     - None beyond reading the RTL. The retirement needs only the bound of 127.
+   * - 57
+     - low
+     - At 12 tables, a redirect moves ``next_seq`` at edge *u* from N to N + j, and a token with sequence number N -
+       127 is within 128 of N but not of N + j, so "within 2\ :sup:`SEQ_BITS-1` of ``next_seq`` when its update is
+       accepted" did not say which value holds.
+     - The bound is taken from ``next_seq`` as it stands after the edge that accepts the update.
+     - None beyond reading the RTL.
+
+The tests of the fixes were written from the specification, not from the RTL. Run at 6 and 12 tables, the bench
+showed three runs of the earlier bench failing for reasons of the bench, which stand open (README, Open items).
+

@@ -249,13 +249,14 @@ any inverter between them, is stated for each chain in the description. The chai
 each revision, so their order differs between the revisions. The ports of chain 15 are timed on ``reg_clk``.
 
 In release 1.1 the freeze bit's flip-flop stands in chain 8 of both revisions, ahead of ``base_only``. Chain 8
-then holds 397 flip-flops and inverts. Take the chain description of the release that you build against
-(``views/wadena_bpu_REV_freeze_scan_chains.txt`` for release 1.1).
+then holds 397 flip-flops and inverts. Releases 1.2 and 1.3 stitch their own chains. Take the chain description of
+the release that you build against (``views/wadena_bpu_REV_1250_scan_chains.txt`` for release 1.3).
 
 Release 1.1
 -----------
 
-Release 1.1 is an ECO on the released layouts of both revisions. Every released cell, pin, macro, power-grid shape
+Release 1.1 is superseded by release 1.3, and its ECO is built at commit 95987db. It is an ECO on the released
+layouts of both revisions. Every released cell, pin, macro, power-grid shape
 and clock-tree buffer stays where it is, and 11 cells are added to each revision. The abstract and the pin list
 of each revision equal those of release 1.0 apart from the generator line, so your floorplan and routing do not
 change. The timing models, the netlists, the parasitics and the scan chain descriptions are new.
@@ -269,21 +270,23 @@ Abstract, pin list                                    ``views/wadena_bpu_REV.lef
 Final DEF, database, GDS, netlists, SPEF, SDC         ``build/freeze/REV/`` and ``build/freeze/REV/views/``
 ====================================================  ==================================================
 
-``make freeze freeze-views`` builds the ECO layouts and their views from the released layouts, and
-``make freeze-views-check`` compares the abstracts and pin lists with release 1.0's and the committed release 1.1
-views with those just built.
+At commit 95987db, ``make freeze freeze-views`` builds the ECO layouts and their views from the released layouts,
+and ``make freeze-views-check`` compares the abstracts and pin lists with release 1.0's and the committed release
+1.1 views with those just built.
 
-1.25 GHz grade
---------------
+Release 1.3
+-----------
 
-Release 1.2 is the 1.25 GHz speed grade of both revisions, with release 1.1's function. Each grade revision drops
-into the place of its release 1.0 revision: the outline, the notch, every pin's place, layer and order, and the
-supply straps' pins are those of release 1.0, and the abstract and pin list equal release 1.0's apart from the
-generator line. Your floorplan, pin order and routing do not change. The timing models, netlists, parasitics,
-constraints and scan chain descriptions are new, because the grade is placed, clocked and routed afresh.
+Release 1.3 is the release to integrate. It fixes two faults of the frozen RTL that every layout of releases 1.0,
+1.1 and 1.2 carries (the release notes describe them), with release 1.1's function otherwise. Both revisions are
+placed, clocked and routed anew at 800 ps, and each layout is signed off both at 1.25 GHz and at 1.175 GHz, so one
+set of views serves both clock rates. Each revision drops into the place of its release 1.0 revision: the outline,
+the notch, every pin's place, layer and order, and the supply straps' pins are those of release 1.0, and the
+abstract and pin list equal release 1.0's apart from the generator line. Your floorplan, pin order and routing do
+not change. The timing models, netlists, parasitics, constraints and scan chain descriptions are new.
 
 ====================================================  ==================================================
-Release 1.2 view                                      Where
+Release 1.3 view                                      Where
 ====================================================  ==================================================
 Timing models at SS, TT and FF                        ``views/wadena_bpu_REV_1250_CORNER.lib``
 Scan chain descriptions                               ``views/wadena_bpu_REV_1250_scan_chains.txt``
@@ -291,37 +294,39 @@ Abstract, pin list                                    ``views/wadena_bpu_REV.lef
 Final DEF, database, GDS, netlists, SPEF, SDC         ``build/grade/REV/`` and ``build/grade/REV/views/``
 ====================================================  ==================================================
 
-``make grade-final grade-views`` builds both grade layouts and their views, and ``make grade-views-check`` compares
-the abstracts and pin lists with release 1.0's and the committed grade views with those just built.
+The ``_1250`` views of release 1.2 had the same names and are replaced by release 1.3's. ``make grade-final
+grade-views`` builds both layouts and their views, and ``make grade-views-check`` compares the abstracts and pin
+lists with release 1.0's and the committed views with those just built.
 
-``clk`` runs at 800 ps at SS in the grade's functional mode, and ``reg_clk`` and scan shift at 10 ns as before. The
-delays outside the block are those of section Clocks, and the grade's constraints are
-``grade/wadena_bpu_1250_func.sdc`` and ``grade/wadena_bpu_1250_shift.sdc``. Each port path keeps 51 ps less inside
-the block than at 1.175 GHz. ``make grade-timing-model`` holds both grade models to these budgets, and the tightest
-group is again the update inputs:
+``reg_clk`` and scan shift run at 10 ns. At 1.25 GHz ``clk`` runs at 800 ps at SS with the constraints
+``grade/wadena_bpu_1250_func.sdc`` and ``grade/wadena_bpu_1250_shift.sdc``, and at 1.175 GHz at 851 ps with the
+released constraints in ``constraints/``. The delays outside the block are those of section Clocks, so each port
+path keeps 51 ps less inside the block at 1.25 GHz than at 1.175 GHz. ``make grade-timing-model`` holds both
+models to the 1.25 GHz budgets, and the tightest group is again the update inputs:
 
 =================  ==============  ======================  ======================
 Port group         Budget inside   Margin, revision A      Margin, revision B
 =================  ==============  ======================  ======================
-Request inputs     435 ps          93.8 ps                 112.3 ps
-Update inputs      305 ps          62.7 ps                 38.6 ps
-Redirect inputs    395 ps          124.4 ps                138.8 ps
-Response outputs   350 ps          102.9 ps                120.4 ps
+Request inputs     435 ps          117.2 ps                102.2 ps
+Update inputs      305 ps          53.3 ps                 48.9 ps
+Redirect inputs    395 ps          137.8 ps                156.0 ps
+Response outputs   350 ps          138.9 ps                112.1 ps
 =================  ==============  ======================  ======================
 
-The grade's clock trees are built anew, and a stage of their own brings the ``clk`` registers into a skew window,
-so their insertion differs from release 1.0's:
+The clock trees are built anew, and a stage of the grade's own brings the ``clk`` registers into a skew window, so
+their insertion differs from release 1.0's (``build/grade/REV/reports/clock_CORNER.txt``):
 
 ================  ==========================  ==========================  ==========================
 Revision, clock   SS (min, mean, max)         TT (min, mean, max)         FF (min, mean, max)
 ================  ==========================  ==========================  ==========================
-A, ``clk``        180.3, 190.5, 203.2 ps      134.2, 144.0, 155.2 ps      109.4, 119.8, 130.8 ps
-B, ``clk``        178.4, 187.6, 197.9 ps      133.5, 140.6, 148.8 ps      108.4, 116.0, 124.2 ps
-A, ``reg_clk``    70.4, 71.5, 73.6 ps         52.5, 53.4, 55.2 ps         43.2, 44.0, 45.6 ps
-B, ``reg_clk``    83.9, 85.3, 86.6 ps         63.3, 64.5, 65.6 ps         52.7, 53.9, 55.0 ps
+A, ``clk``        179.5, 187.2, 199.2 ps      133.8, 141.0, 151.6 ps      109.9, 117.0, 126.8 ps
+B, ``clk``        184.1, 195.8, 207.6 ps      138.1, 147.9, 157.4 ps      114.1, 123.0, 133.3 ps
+A, ``reg_clk``    71.9, 72.8, 74.8 ps         53.6, 54.5, 56.6 ps         44.2, 45.0, 47.2 ps
+B, ``reg_clk``    87.0, 88.1, 88.9 ps         65.5, 66.7, 68.0 ps         54.3, 55.6, 57.3 ps
 ================  ==========================  ==========================  ==========================
 
-The static drop is estimated with 2.66 mW for each macro, the specification's 2.5 mW scaled to 1.25 GHz.
+The static drop is estimated with 2.66 mW for each macro at 1.25 GHz, the specification's 2.5 mW scaled, and with
+2.5 mW at 1.175 GHz. The figures of this section come from the layouts of commit 9112467.
 
 What rests on estimates
 -----------------------

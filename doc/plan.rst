@@ -503,6 +503,10 @@ its design description, which points at the grade's copy and runs the bench at 8
 placed, clocked and routed anew in both revisions, inside release 1.0's outline and pins, while the released sources
 and the layouts of releases 1.0 and 1.1 stay as they are.
 
+Release 1.3 takes the grade's copy with the fixes of the recent-allocation records and of the acknowledge flag
+(sections Recent-allocation check and Register port), and is built in the grade's flow. Each of its layouts is
+signed off at 1.25 GHz and at 1.175 GHz.
+
 Floorplan
 ---------
 
@@ -849,8 +853,9 @@ rests on them is an estimate, and their timing carries a 10% derate.
 1.25 GHz grade
 --------------
 
-The core's faster bin runs ``clk`` at 1.25 GHz, 800 ps at SS, 0.63 V and 100 C. Release 1.2 is that speed grade of
-both revisions, with the function of release 1.1. ``reg_clk`` and scan shift stay at 100 MHz. The uncertainty
+The core's faster bin runs ``clk`` at 1.25 GHz, 800 ps at SS, 0.63 V and 100 C. Releases 1.2 and 1.3 are that
+speed grade of both revisions, with the function of release 1.1 and, in release 1.3, the fixes. A layout of release
+1.3 meets the base clock of 851 ps with the released constraints too, so it serves both bins. ``reg_clk`` and scan shift stay at 100 MHz. The uncertainty
 stays 25 ps for setup and 8 ps for hold, the derate 5%, and 10% on the macros' typical-only views.
 
 Clocking and budgets
@@ -883,18 +888,22 @@ The static drop is held to 2% of the supply with 2.66 mW a macro, which is 2.5 m
 Netlist
 ~~~~~~~
 
-Both revisions are built from one netlist. It is synthesized from the patched copy of release 1.1 by the released
-synthesis script against the grade's functional constraints, so at 800 ps. Revision B stood at 65.20% utilization
-at release 1.0, and its band ends at 65.5%, so the netlist may add at most 75 um2 of standard cells to release
-1.0's (A could take 165 um2). The grade's netlist holds 39,463 cells, 26 of them macros, and adds 14.4 um2.
+Both revisions are built from one netlist. It is synthesized from the patched copy by the released synthesis
+script against the grade's functional constraints, so at 800 ps. Revision B stood at 65.20% utilization at release
+1.0, and its band ends at 65.5%, so the netlist may add at most 75 um2 of standard cells to release 1.0's (A could
+take 165 um2). Release 1.3's netlist holds 39,616 cells, 26 of them macros, and adds 47.7 um2, of which the
+retirement of the records takes 33.3 um2. The layouts grow by more than the netlist, so the budget alone does not
+keep B in its band, and the final utilization is checked on each layout.
 
 Floorplan
 ~~~~~~~~~
 
-Each revision keeps release 1.0's outline, notch, macro places and every pin at its place, layer and order, so the
-grade drops into release 1.0's place on the chip. The floorplan sizes the outline from release 1.0's netlist area
-(5,770.8 um2 at scan size) rather than from the grade's, and so gives release 1.0's outline. The power grid is
-release 1.0's.
+Each revision keeps release 1.0's outline, notch and every pin at its place, layer and order, so the grade drops
+into release 1.0's place on the chip. The floorplan sizes the outline from release 1.0's netlist area (5,770.8 um2
+at scan size) rather than from the grade's, and so gives release 1.0's outline. The power grid is release 1.0's.
+Revision A keeps release 1.0's macro places. Revision B's south band, which holds the same update input registers
+as A's on 16 um less width, is one placement row taller in release 1.3 (3.51 um), so B's two tile rows stand 0.27
+um further north.
 
 Clock tree
 ~~~~~~~~~~
@@ -919,27 +928,34 @@ Routing
 Revision B's first route kept one overflow on M3 in the halo below the south-east corner of table 10's high macro,
 where 21 nets climb from the row gap into the tile channel against 20 tracks. The routing stage spreads the cells
 around an overflow, and the grade takes the cells within 2.28 um of it, twice the released reach, over up to five
-rounds. Both revisions then start detailed routing with no overflow.
+rounds. With release 1.3's netlist, revision B's band kept five overflows, one track over across the band's height,
+which the taller band removed, and the corner's overflow stayed until B's router held back 10% of M3 and 15% of M5
+for the detailed router in place of 20%. Both revisions then start detailed routing with no overflow (run record
+Layouts of release 1.3).
 
 Measured
 ~~~~~~~~
 
-The final layouts of commit c4e6227, in sign-off's timing where the row says so and in the project's own checks
-otherwise (run records Clock tree of the 1.25 GHz grade and Release 1.2):
+The final layouts of release 1.3 (commit 9112467), in sign-off's timing where the row says so and in the project's
+own checks otherwise (run records Layouts of release 1.3 and Release 1.3):
 
 ============================================  ======================  ======================
 Figure                                        Revision A              Revision B
 ============================================  ======================  ======================
-Setup at 800 ps, worst corner (sign-off)      +19.5 ps                +33.9 ps
-Hold, worst corner (sign-off)                 +3.9 ps                 +4.6 ps
-Utilization of the final layout               60.28%                  65.43%
-SLVT share                                    9.50%                   19.83%
-Static drop, VDD and VSS (sign-off)           1.26%, 1.19%            1.26%, 1.16%
-``clk`` skew at SS, TT and FF                 22.9, 21.0, 21.4 ps     19.5, 15.3, 15.7 ps
-``clk`` mean insertion at SS                  190.5 ps                187.6 ps
-Power on the workload (sign-off)              259.3 mW                259.4 mW
+Setup at 800 ps, worst corner (sign-off)      +43.3 ps                +25.8 ps
+Setup at 851 ps, worst corner (sign-off)      +94.3 ps                +76.8 ps
+Hold, worst corner (sign-off)                 +3.9 ps                 +4.5 ps
+Utilization of the final layout               60.49%                  65.34%
+SLVT share                                    24.81%                  11.12%
+Static drop at 800 ps, VDD and VSS            1.26%, 1.19%            1.34%, 1.16%
+``clk`` skew at SS, TT and FF                 19.7, 17.8, 17.0 ps     23.5, 19.3, 19.2 ps
+``clk`` mean insertion at SS                  187.2 ps                195.8 ps
+Power on the workload at 800 ps (sign-off)    260.1 mW                259.5 mW
 ============================================  ======================  ======================
 
 The grade's testbench is release 1.1's with ``eco/grade/tb.patch``, which sets the freeze bit in a window of phase 3
 of each random run and checks that the freeze dropped events there. Release 1.1's random runs met that goal only by
-chance, and at 800 ps the run of seed 2 did not (run record Testbench of the 1.25 GHz grade).
+chance, and at 800 ps the run of seed 2 did not (run record Testbench of the 1.25 GHz grade). Release 1.3's bench
+adds ``eco/fixes/tb.patch``: a directed case of a count write 2\ :sup:`SEQ_BITS-1` + 100 numbers after an
+allocation, and the run ``register_read_reset``, a core reset swept over every ``clk`` offset of a read up to three
+``reg_clk`` periods and over lengths from 4 ``clk`` cycles to three ``reg_clk`` periods.

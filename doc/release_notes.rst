@@ -3,7 +3,95 @@ Wadena-BPU release notes
 
 Wadena-BPU is the conditional branch direction predictor of the server core, one flat ASAP7 hard macro at 1.175 GHz
 in two revisions built from one frozen netlist, and a 1.25 GHz speed grade of both. These notes describe versions
-1.2, 1.1 and 1.0 of the hand-off.
+1.3, 1.2, 1.1 and 1.0 of the hand-off. Version 1.3 is the one to integrate.
+
+Version 1.3
+-----------
+
+Version 1.3 fixes two faults of the frozen RTL. Both are reached with legal input, and every earlier version
+carries them: both revisions of versions 1.0, 1.1 and 1.2.
+
+- An allocation record of the update unit never aged out. Once ``next_seq`` stood half the sequence-number space
+  past the record (16,384 numbers at 11 tables), every later count write to the recorded way was dropped, and
+  counted in DROPS, until 16 newer allocations pushed the record out. This follows any 16,384 requests without an
+  allocation, for example with allocation switched off in CTRL. Version 1.3 retires each record at the edge after
+  ``next_seq`` stands 2\ :sup:`SEQ_BITS-1` or more past it.
+- A core reset after the core executed a register read, and before ``reg_ack``, let the core execute the read a
+  second time and reload the read-data holding register a few hundred picoseconds or less before the port
+  captured it, so ``reg_rdata`` could carry the counter's reset value, and in silicon a torn or metastable word.
+  In version 1.3 the core reset leaves the acknowledge flag alone, so an acknowledged command is never executed
+  again, ``reg_ack`` carries the word read before the reset, and the crossing's holding register is loaded only
+  under the handshake.
+
+Version 1.3 has the function of version 1.1 otherwise. Both revisions are synthesized at 800 ps from the copy of
+the released sources with version 1.1's patches, the grade's and the fixes' (``eco/fixes/``), and placed, clocked and
+routed anew in the grade's flow, in version 1.0's outline and with its pins. Each layout is signed off twice, at
+1.25 GHz against the grade's limits and at 1.175 GHz against the base limits, so one layout of each revision serves
+both clock rates. The fixes add 33.3 um2 of standard cells to version 1.2's netlist. Revision B's south band is one
+placement row taller than revision A's, and B's router keeps less of M3 and M5 in reserve, so that B routes without
+overflow (run record Layouts of release 1.3).
+
+The testbench gains a directed case of a count write 2\ :sup:`SEQ_BITS-1` + 100 numbers after an allocation, and
+a twelfth run, ``register_read_reset``, which sweeps a core reset across every ``clk`` offset of a read and over
+lengths from 4 ``clk`` cycles to three ``reg_clk`` periods. Both fail on the earlier RTL and pass on version 1.3,
+at 6, 11 and 12 tables.
+
+State
+~~~~~
+
+Version 1.3 gives SIGNOFF PASS on both revisions at 1.25 GHz and at 1.175 GHz, in whole sign-off runs with
+``--record`` on the layouts of commit 9112467, and every own check passes, with three runs of the bench at other
+table counts standing open (below). The run record Release 1.3 gives the release run from a fresh clone.
+
+===============================  ======================  ======================  ======================
+Figure (revision A / B)          Version 1.2             Version 1.3, 1.25 GHz   Version 1.3, 1.175 GHz
+===============================  ======================  ======================  ======================
+``clk`` period at SS             800 ps                  800 ps                  851 ps
+Setup, worst corner and mode     +19.5 / +33.9 ps        +43.3 / +25.8 ps        +94.3 / +76.8 ps
+Hold, worst corner and mode      +3.9 / +4.6 ps          +3.9 / +4.5 ps          +3.9 / +4.5 ps
+``clk`` skew at SS (own check)   22.9 / 19.5 ps          19.7 / 23.5 ps          the same layouts
+Utilization (own check)          60.28% / 65.43%         60.49% / 65.34%         the same layouts
+Static drop, worse rail          1.26% / 1.26%           1.26% / 1.34%           1.19% / 1.26%
+Power on the workload            259.3 / 259.4 mW        260.1 / 259.5 mW        244.9 / 244.3 mW
+Mutants caught, all / control    29 of 30, 19 of 20      29 of 30, 19 of 20      29 of 30, 19 of 20
+===============================  ======================  ======================  ======================
+
+Contents
+~~~~~~~~
+
+The abstracts and pin lists of version 1.0 stand for version 1.3 unchanged, and ``make grade-views-check`` compares
+them. The timing models and scan chain descriptions are new, and replace version 1.2's under the same names in
+``views/``. The large files are built by ``make signoff`` and listed with their size and SHA-256 digest by ``make
+grade-release`` in ``build/grade/release/MANIFEST.txt``.
+
+==============================================  ===================================================================
+Item                                            Where
+==============================================  ===================================================================
+Fixes of the RTL, model, bench and design       ``eco/fixes/``, applied to ``build/grade/src`` after
+description                                     ``eco/freeze/`` and ``eco/grade/``
+Constraints of both modes                       ``grade/wadena_bpu_1250_func.sdc``, ``_shift.sdc`` (1.25 GHz),
+                                                ``constraints/`` (1.175 GHz)
+Settings and make rules                         ``grade/settings.mk``, ``grade/grade.mk``, ``tools/grade.mk``
+Synthesized netlist                             ``build/grade/synth/wadena_bpu.v`` (``make grade-synth``)
+Routed databases, final DEF and GDS             ``build/grade/REV/final.odb``, ``final.def``,
+                                                ``build/grade/REV/views/wadena_bpu_REV_1250.gds``
+Netlists with and without supplies, SPEF, SDC   ``build/grade/REV/views/``
+Timing models at SS, TT and FF                  ``views/wadena_bpu_REV_1250_CORNER.lib``
+Scan chain descriptions                         ``views/wadena_bpu_REV_1250_scan_chains.txt``
+Abstracts and pin lists                         ``views/wadena_bpu_REV.lef``, ``views/wadena_bpu_REV_pins.csv``
+Sign-off configurations and reports             ``signoff/wadena_bpu_REV_1250.toml``, ``_1175.toml``,
+                                                ``build/flow/signoff/REV_1250/report.json``, ``REV_1175/``
+==============================================  ===================================================================
+
+Known limits
+~~~~~~~~~~~~
+
+The known limits of version 1.0 hold for version 1.3 too, but for the skew, which version 1.3 meets. Every timing
+figure through a macro and the static drop rest on the macros' typical-only views and Liberty power, and are
+estimates. Revision A stands 0.01 points under its utilization band's top, at 60.49%. At 6 and 12 tables the
+bench's ``directed`` run fails at both counts and its ``count_freeze`` run at 12, for reasons of the bench, not of
+the design, and the new tests pass at every count (README, Open items). Releases 1.0 to 1.2 keep both faults, and
+their layouts and sign-offs are built at commit 95987db.
 
 Version 1.2
 -----------

@@ -103,9 +103,20 @@ commit c4e6227, grade   A    signed off       +19.5     0.0       +3.9      0   
 commit c4e6227, grade   B    signed off       +33.9     0.0       +4.6      0         0      16,520    grade_clock_tree.rst
 release run, grade      A    released         +19.5     0.0       +3.9      0         0      16,578    release_1_2.rst
 release run, grade      B    released         +33.9     0.0       +4.6      0         0      16,520    release_1_2.rst
+1.3, first build        A    final            +39.7     0.0       +5.1      0         0      16,637    release_1_3_layouts.rst
+1.3, first build        B    final            +9.4      0.0       +5.8      6         0      16,482    release_1_3_layouts.rst
+1.3, band 3.78 um       A    final            +21.2     0.0       +5.5      0         0      16,574    release_1_3_layouts.rst
+1.3, band 3.78 um       B    final            +28.3     0.0       +5.3      0         0      16,543    release_1_3_layouts.rst
+commit 9112467, 1.3     A    final            +39.7     0.0       +5.1      0         0      16,637    release_1_3_layouts.rst
+commit 9112467, 1.3     B    final            +14.0     0.0       +5.1      0         0      16,496    release_1_3_layouts.rst
+commit 9112467, 1.3     A    signed off       +43.3     0.0       +3.9      0         0      16,637    release_1_3_layouts.rst
+commit 9112467, 1.3     B    signed off       +25.8     0.0       +4.5      0         0      16,496    release_1_3_layouts.rst
+9112467, 1.3 at 851 ps  A    signed off       +94.3     0.0       +3.9      0         0      16,637    release_1_3_layouts.rst
+9112467, 1.3 at 851 ps  B    signed off       +76.8     0.0       +4.5      0         0      16,496    release_1_3_layouts.rst
 ======================  ===  ===============  ========  ========  ========  ========  =====  ========  ========================
 
-The grade's rows come from the 1.25 GHz grade at 800 ps. Its area column gives the cells, taps and macros over which
+The grade's rows, and release 1.3's, come from the 1.25 GHz grade at 800 ps unless they say 851 ps. The trials
+of revision B's routing in release 1.3 are tabled in their record. Its area column gives the cells, taps and macros over which
 utilization is counted. The rows timed at 800 ps on release 1.1's layouts were not built again.
 
 The ECO rows of release 1.1 route only the nets that the ECO touches, so they have no overflow figure of their
@@ -125,4 +136,6 @@ Commit 178ca73      18 minutes    26 passed, 0 failed, 2 open (the grade's clock
                                   own checks of a release run on the same machine
 Release 1.2         18 minutes    29 passed, 0 failed, 0 open, at commit ec332e6, beside the own checks of
                                   its release run on the same machine
+Commit 785cb05      22 minutes    32 passed, 0 failed, 1 open (the bench at other table counts), beside
+                                  two sign-off runs on the same machine
 ==================  ============  ==================================================================

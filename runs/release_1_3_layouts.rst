@@ -45,25 +45,25 @@ route. The markers are counted on the placed design, after the repair at global 
 The same placement routed again after an undone spreading round gave 2 more or fewer markers than before the
 round, so a difference of one or two markers says little.
 
-==========  ==========  ====================  ================  ==============  =========  ============
-Trial       South band  M2 / M3 / M4 / M5     Other             Markers         Router     Utilization
+==========  ==========  ====================  ================  ==============  ==========  ============
+Trial       South band  M2 / M3 / M4 / M5     Other             Markers         Router      Utilization
                         held back                                               violations
-==========  ==========  ====================  ================  ==============  =========  ============
-first       3.24 um     20 / 20 / 10 / 20%                      8 / 4 / 6       0          65.28%
-t1          3.24 um     15 / 20 / 10 / 20%                      5 / 2 / 6       0          --
-t2          3.24 um     15 / 15 / 5 / 15%                       3 / 4 / 3       0          --
-t3          3.24 um     20 / 20 / 10 / 20%    placement for     8 / 4 / 6       --         --
+==========  ==========  ====================  ================  ==============  ==========  ============
+first       3.24 um     20 / 20 / 10 / 20%                      8 / 4 / 6       0           65.28%
+t1          3.24 um     15 / 20 / 10 / 20%                      5 / 2 / 6       0           --
+t2          3.24 um     15 / 15 / 5 / 15%                       3 / 4 / 3       0           --
+t3          3.24 um     20 / 20 / 10 / 20%    placement for     8 / 4 / 6       --          --
                                               routability
-t4          3.24 um     20 / 20 / 10 / 20%    the same, aimed   4 / 5 / 7       --         --
+t4          3.24 um     20 / 20 / 10 / 20%    the same, aimed   4 / 5 / 7       --          --
                                               at 0.9
-t5          3.78 um     20 / 20 / 10 / 20%                      0 / 2 / 2       0          --
-second      3.78 um     20 / 15 / 10 / 15%                      1 / 1 / 0       0          65.52%
-t7          3.78 um     20 / 15 / 10 / 15%    no setup margin   1 / 1 / 1       130, 0     65.48%
-t8          3.78 um     20 / 10 / 10 / 15%    no setup margin   0 / 1 / 0       0          65.51%
-t9          3.24 um     15 / 10 / 5 / 15%     no setup margin   1 / 3 / 4       0          65.41%
-t10         3.78 um     20 / 10 / 10 / 15%                      0 / 0 / 0       0          65.52%
-final       3.51 um     20 / 10 / 10 / 15%                      0 / 0 / 0       0          65.34%
-==========  ==========  ====================  ================  ==============  =========  ============
+t5          3.78 um     20 / 20 / 10 / 20%                      0 / 2 / 2       0           --
+second      3.78 um     20 / 15 / 10 / 15%                      1 / 1 / 0       0           65.52%
+t7          3.78 um     20 / 15 / 10 / 15%    no setup margin   1 / 1 / 1       130, 0      65.48%
+t8          3.78 um     20 / 10 / 10 / 15%    no setup margin   0 / 1 / 0       0           65.51%
+t9          3.24 um     15 / 10 / 5 / 15%     no setup margin   1 / 3 / 4       0           65.41%
+t10         3.78 um     20 / 10 / 10 / 15%                      0 / 0 / 0       0           65.52%
+final       3.51 um     20 / 10 / 10 / 15%                      0 / 0 / 0       0           65.34%
+==========  ==========  ====================  ================  ==============  ==========  ============
 
 Taking tracks from the detailed router's reserve alone (t1, t2) and placing for routability (t3, t4) left the band's
 markers. A taller band removed them, because the band's horizontal tracks grow with its height. The corner of table
@@ -81,18 +81,18 @@ Final layouts
 ``make grade-final`` built both revisions in 4.5 minutes at 7 threads each, side by side, from the floorplan. The
 flow's figures of the final layouts, in the functional mode:
 
-===============================  ======================  ======================
-Figure                           Revision A              Revision B
-===============================  ======================  ======================
-Overflow before detailed routing 2 placed, 0             0 placed, 0
-Router violations                0                       0
-Setup at SS, hold at FF          +39.7 ps, +5.1 ps       +14.0 ps, +5.1 ps
-``clk`` skew, SS / TT / FF       19.7 / 17.8 / 17.0 ps   23.5 / 19.3 / 19.2 ps
-``clk`` mean insertion, SS       187.2 ps                195.8 ps
-Utilization                      60.49%                  65.34%
-SLVT share                       24.81%                  11.12%
-Hold cells on macro inputs       0                       0
-===============================  ======================  ======================
+==================================  ======================  ======================
+Figure                              Revision A              Revision B
+==================================  ======================  ======================
+Overflow before detailed routing    2 placed, 0             0 placed, 0
+Router violations                   0                       0
+Setup at SS, hold at FF             +39.7 ps, +5.1 ps       +14.0 ps, +5.1 ps
+``clk`` skew, SS / TT / FF          19.7 / 17.8 / 17.0 ps   23.5 / 19.3 / 19.2 ps
+``clk`` mean insertion, SS          187.2 ps                195.8 ps
+Utilization                         60.49%                  65.34%
+SLVT share                          24.81%                  11.12%
+Hold cells on macro inputs          0                       0
+==================================  ======================  ======================
 
 Revision A's utilization stands 0.01 points under its band's top. Its SLVT share rose from 9.50% to 24.81%, still
 under the 28% limit, as the repair at global route changed the threshold voltage of 4,563 cells. The worst setup ends
