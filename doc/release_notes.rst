@@ -33,15 +33,18 @@ overflow (run record Layouts of release 1.3).
 
 The testbench gains a directed case of a count write 2\ :sup:`SEQ_BITS-1` + 100 numbers after an allocation, and
 a twelfth run, ``register_read_reset``, which sweeps a core reset across every ``clk`` offset of a read and over
-lengths from 4 ``clk`` cycles to three ``reg_clk`` periods. Both fail on the earlier RTL and pass on version 1.3,
-at 6, 11 and 12 tables.
+lengths from 4 ``clk`` cycles to three ``reg_clk`` periods, every length up to 16 cycles and every second one
+above, to keep the run short. Both fail on the earlier RTL and pass on version 1.3, at 6, 11 and 12 tables. A check
+beside the bench (``make read-hold-check``) finds no load of the read-data holding register within 800 ps before
+a capture by the port in that run, where the earlier RTL has one 0.171 ns before.
 
 State
 ~~~~~
 
-Version 1.3 gives SIGNOFF PASS on both revisions at 1.25 GHz and at 1.175 GHz, in whole sign-off runs with
-``--record`` on the layouts of commit 9112467, and every own check passes, with three runs of the bench at other
-table counts standing open (below). The run record Release 1.3 gives the release run from a fresh clone.
+Version 1.3 is released at commit 6198c78. A fresh clone of that commit ran ``make signoff SIGNOFF_FLAGS=--release``:
+it built both layouts byte for byte equal to those of commit 9112467, and ``signoff run --release`` gave SIGNOFF
+PASS on both revisions at 1.25 GHz and at 1.175 GHz. Every own check passed, with three runs of the bench at other
+table counts standing open (below, and run record Release 1.3).
 
 ===============================  ======================  ======================  ======================
 Figure (revision A / B)          Version 1.2             Version 1.3, 1.25 GHz   Version 1.3, 1.175 GHz

@@ -113,6 +113,8 @@ commit 9112467, 1.3     A    signed off       +43.3     0.0       +3.9      0   
 commit 9112467, 1.3     B    signed off       +25.8     0.0       +4.5      0         0      16,496    release_1_3_layouts.rst
 9112467, 1.3 at 851 ps  A    signed off       +94.3     0.0       +3.9      0         0      16,637    release_1_3_layouts.rst
 9112467, 1.3 at 851 ps  B    signed off       +76.8     0.0       +4.5      0         0      16,496    release_1_3_layouts.rst
+release run, 1.3        A    released         +43.3     0.0       +3.9      0         0      16,637    release_1_3.rst
+release run, 1.3        B    released         +25.8     0.0       +4.5      0         0      16,496    release_1_3.rst
 ======================  ===  ===============  ========  ========  ========  ========  =====  ========  ========================
 
 The grade's rows, and release 1.3's, come from the 1.25 GHz grade at 800 ps unless they say 851 ps. The trials
@@ -138,4 +140,6 @@ Release 1.2         18 minutes    29 passed, 0 failed, 0 open, at commit ec332e6
                                   its release run on the same machine
 Commit 785cb05      22 minutes    32 passed, 0 failed, 1 open (the bench at other table counts), beside
                                   two sign-off runs on the same machine
+Release 1.3         23 minutes    32 passed, 0 failed, 1 open, at commit 2ac57cc, beside its release run
+                                  on the same machine
 ==================  ============  ==================================================================
